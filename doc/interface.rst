@@ -215,7 +215,10 @@ end of a core reset                 128 load and 128 store credits, in the
                                     high (section 7)
 ==================================  ===========================================
 
-The credits of several events in one cycle are added.
+The credits of several events in one cycle are added. Inside the block an
+ID is freed at the edge after its event, and its credit leaves the credit
+register at the end of the next cycle, so the credit loop is one cycle
+long.
 
 4.2 Retirement
 --------------
@@ -412,9 +415,11 @@ squashed ones.
 
 Both resets are active low, asserted asynchronously and released through a
 two-stage synchronizer in their own domain. While ``core_rst_ni`` is low,
-every valid and ready output of the core domain is low, from the moment it
-falls, so no port accepts a transfer in the cycle in which the reset
-arrives. After ``core_rst_ni`` rises, the ready outputs rise in the first
+every valid and ready output of the core domain is low. The outputs are
+gated by the reset pin itself, so they fall within one core clock period
+of ``core_rst_ni`` falling, before the synchronized reset acts. A reset
+that reaches the pin one period plus the port's output budget before an
+edge therefore blocks every transfer at that edge. After ``core_rst_ni`` rises, the ready outputs rise in the first
 cycle after the internal reset ends. In that cycle ``cred_load_o`` and
 ``cred_store_o`` each return 128, the IDs restart at zero, and every queue
 is empty.

@@ -1,0 +1,559 @@
+.. ===========================================================================
+.. lsq.rst
+.. Block specification, floorplan and clocking of lsq
+.. ===========================================================================
+
+==============================================
+LSQ allocation and forwarding: specification
+==============================================
+
+1 Design
+========
+
+The block ``lsq`` holds the load and store queues of one core of a wide
+out-of-order server processor. It gives virtual load and store IDs to
+dispatch, binds them to physical queue entries when their addresses arrive,
+searches the store queue for each load and forwards the bytes of the
+youngest older store, flushes loads that were performed too early, and
+drains committed stores to the L1 store buffer. Each core has one instance.
+It is a hard block, a 4:1 strip between the execution cluster to the north
+and the L1 data cache to the south.
+
+The block is built on ASAP7 at 850 MHz (1.176 ns) as one flat level of
+about 51,000 cells with 16 ``fakeregfile_32x46`` macros for store data. Its
+widest paths (the store queue search, the credit loop and the write
+broadcast to the macro row) run along the whole strip and would cross any
+cut, so the block is not partitioned. Ports, fields, transfer rules and
+registers are given in the interface specification and are not repeated
+here.
+
+2 Function
+==========
+
+2.1 Allocation
+--------------
+
+``lsq_alloc`` keeps a load window and a store window of 128 IDs each. Up
+to four dispatch slots a cycle receive IDs in slot order, and each load is
+given the store tail after the store slots ahead of it as its store
+boundary (the interface specification, section 4.1). Credits for freed
+IDs go back to the dispatcher two cycles after the retirement, drain or
+flush that freed them. A flush rolls each tail back to the oldest ID that it
+squashed.
+
+2.2 Binding
+-----------
+
+``lsq_bind`` gives an operation a physical entry when its address is
+accepted. IDs are mapped to entries by four-bank maps held in flops, one
+for loads and one for stores. Each pool keeps one entry for its oldest
+operation, so the oldest load or store can always bind. A load that finds
+no entry returns replay_entry (the interface specification, section 4.3).
+A store address is refused by a registered ready that counts every pending
+bind (section 4.8).
+
+2.3 Load queue
+--------------
+
+``lsq_lq`` has ``LQ_ENTRIES`` entries. Each holds a load's address, byte
+mask, ID, store boundary, forwarding source and forwarded bytes. Each
+store address is compared with all entries and with the loads accepted at
+the same edge, and the oldest offender is flushed (section 4.4).
+
+2.4 Store queue
+---------------
+
+``lsq_sq`` has 32 entries of address, byte mask, ID and data-valid. Three
+loads search it in each cycle for the youngest older store that overlaps
+them, with age taken by wraparound comparison of IDs.
+
+2.5 Store data
+--------------
+
+A store's 64 data bits and 8 mask bits are kept as two halves, each of 32
+data bits and 4 mask bits with 7 SEC-DED check bits. A half fills 43 of the
+46 bits of a macro word, and the 3 spare bits are written as zero. The
+``fakeregfile_32x46`` is a 32-word 1R1W register file, so it is replicated
+to give two writes and four reads a cycle. Each write port writes 8 macros,
+and each read port reads 4. A live-value table of 32 x 1 bits, with two
+write and four read ports, records which write port last wrote each entry,
+and a read takes the copy that it names. A single-bit error is
+corrected on each read, and a double-bit error is reported.
+
+The 16 macro instances are named
+``u_sdata.g_read[R].g_write[W].g_half[H].u_sram.u_macro``, where *W* is the
+write port (``stdW``) and *H* the half. The floorplan and the clock report
+find them by these names. The read groups are listed below.
+
+============  ===============  ==========================
+Read group    Read by          Macros
+============  ===============  ==========================
+*R* = 0       ``fwd0``         4, *W* = 0, 1, *H* = 0, 1
+*R* = 1       ``fwd1``         4
+*R* = 2       ``fwd2``         4
+*R* = 3       drain            4
+============  ===============  ==========================
+
+Half 0 holds data bits 31:0 and mask bits 3:0, and half 1 holds data bits
+63:32 and mask bits 7:4.
+
+2.6 Forward and drain
+---------------------
+
+Each of the three ``lsq_fwd`` units reads its group of four macros,
+selects each half by the live-value table, corrects it, merges the
+forwarded bytes and queues up to 8 results for its ``fwd`` port.
+``lsq_drain`` reads the oldest committed store through the drain group and
+presents one store a cycle to the L1 store buffer.
+
+3 Units
+=======
+
+The block is split into the units below, one module per file. SRAMs, clock
+gates, synchronizers and the SEC-DED code sit behind wrappers.
+
+====================  ==================================  ===================================
+Unit                  Function                            Main state
+====================  ==================================  ===================================
+``lsq_alloc``         windows, IDs for four slots,        head and tail pointers, credit
+                      boundaries, credits, retire         counters, registered retire
+                      pointers, flush rollback            pointers
+``lsq_bind``          free pools, reserved entries,       128 x 7 load map, 128 x 6 store
+                      ID-to-entry maps                    map, pool vectors
+``lsq_lq``            ``LQ_ENTRIES`` loads, violation     about 80 flops an entry, flush
+                      compare for two store addresses,    register
+                      oldest offender
+``lsq_sq``            32 stores, search for three loads,  about 60 flops an entry
+                      youngest older store
+``lsq_sdata``         16 macros, live-value table,        live-value table, write
+                      encode, correct, error injection    registers
+``lsq_fwd``           one per load port: read, select,    pipeline registers, 8-entry
+                      correct, byte merge, result queue   result queue
+``lsq_drain``         oldest committed store each cycle,  pipeline and drain registers
+                      frees its entry at the transfer
+``lsq_csr``           APB registers, error injection,     APB domain registers
+                      crossings, snapshot reads
+``lsq_events``        event counters and error log        eight 32-bit counters, ERRLOG
+``lsq_sram``          wrapper of one macro                none
+``lsq_clock_gate``    wrapper of one clock gate           none
+``lsq_sync``          two-stage synchronizer              two flops a bit
+``lsq_reset_sync``    reset synchronizer of one domain    two flops
+``lsq_secded_enc``    SEC-DED encoder (43, 36)            none
+``lsq_secded_dec``    SEC-DED decoder and corrector       none
+====================  ==================================  ===================================
+
+4 Pipelines
+===========
+
+4.1 Cycle table
+---------------
+
+The pipelines follow the cycle rules of the interface specification,
+sections 4.3 to 4.7. In the table below, row *k* is cycle *x* + *k* for an
+operation accepted at edge *x* (*b* for a load, *s* for a store address,
+*a* for store data), and for the drain it counts from the cycle in which
+the store is picked. An action "at the end" of a row takes effect at the
+edge that closes that cycle.
+
+=====  ========================  ========================  =====================  =====================
+Cycle  Load port                 Store address port        Store data port        Drain
+=====  ========================  ========================  =====================  =====================
+1      bind an LQ entry through  bind an SQ entry, write   map ID to SQ entry,    pick the oldest
+       the load map, compare     entry, map and mask at    read mask, encode      committed store with
+       with the 32 SQ entries    the end, compare with     both halves            written data, map
+                                 the LQ and with loads                            its ID
+                                 in their cycle 1
+2      youngest older store,     qualify matches by each   write 8 macros, the    macro read address
+       coverage and data-valid   load's recorded source    live-value table and
+       checks, live-value read,  and bytes, oldest         data-valid at the end
+       record source and bytes   offender into the flush
+       at the end                register
+3      macro read address        flush presented, or the   entry readable by      read data, select,
+                                 waiting flush replaced    loads accepted at      correct
+                                 when this one is older    *a* + 1 or later
+4      read data, select,                                                         drain register
+       correct                                                                    presented, entry
+                                                                                  freed at the transfer
+5      byte merge, result
+       status
+6      result presented on
+       ``fwdP``
+=====  ========================  ========================  =====================  =====================
+
+The macros read on the edge that closes cycle 3 of a load and give data
+in cycle 4. A store's data is written at edge *a* + 2 and a load that can
+forward it reads at edge *a* + 4 or later, so no macro address is written
+and read on one edge. A store queue entry stays searchable until its drain
+transfer at edge *t* and is bound again at *t* + 1 at the earliest, so its
+next write lands after the last read of any load that selected it.
+
+4.2 Throughput and latency
+--------------------------
+
+The block sustains the rates below with no port stalled by the block.
+
+======================  =========  ==============================================
+Operation               Per cycle  Provided by
+======================  =========  ==============================================
+load lookup             3          three load ports, each with a search
+                                   port and macro group
+store address           2          two store address ports
+store data              2          two write ports, each writing 8 macros
+drain                   1          the drain macro group
+dispatch                4 IDs      four slots
+======================  =========  ==============================================
+
+A load's result is presented six cycles after its acceptance while its
+``fwd`` port is ready. Dispatch gives four IDs a cycle and the drain
+empties one store a cycle, so the four rates cannot all hold for long.
+Loads and drains are therefore measured over at least 1,000 cycles of
+three loads and one store a cycle. Store addresses and store data are
+measured over a burst that starts from an empty store queue and ends
+before the first refusal would be due, about 30 cycles at two stores a
+cycle. The specification's goals on these figures are at least 3, 2, 2 and
+1 a cycle and a forward latency of at most 6 cycles.
+
+5 Sizing
+========
+
+``LQ_ENTRIES`` in ``lsq_pkg`` sets the number of load queue entries. It is
+planned at 48 and may lie between 32 and 64, while the load window stays at
+128 IDs. The trial synthesis fixes it from the cell count.
+LQ_ENTRIES is set to 48 pending the trial synthesis.
+
+Each entry adds about 80 scan flops (29 um2) and its two store address
+comparators. Across the range of 32 to 64 the flops alone move by about
+460 um2 either way, which at 50% utilization is about 5% of the core area.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is a 4:1 rectangle with its long edges north and south, sized
+for 50% utilization of standard cells and macros over the core, with the
+scan netlist counted. The first estimate is built from the figures below.
+
+================================  =======  ===========  ==========
+Item                              Count    Area, um2    Total, um2
+================================  =======  ===========  ==========
+scan flops                        10,500   0.36         3,780
+other cells                       40,000   0.08         3,200
+``fakeregfile_32x46``, 6.08 x     16       102.1        1,634
+16.8 um
+total                                                   8,614
+================================  =======  ===========  ==========
+
+At 50% this needs 17,230 um2, or 262 x 66 um at 4:1. The first estimate is
+rounded up to a core of about 270 x 68 um (252 rows of 0.27 um), which is
+47% at this count. The first synthesis with the scan netlist replaces the
+count and sets the outline at 50%.
+
+6.2 Macro row
+-------------
+
+The macros stand in one row along the south edge, flush with it. They form
+four groups of four, from west to east the groups of ``fwd0``, ``fwd1``,
+``fwd2`` and the drain, with a gap at the middle of the south edge between
+the ``fwd1`` and ``fwd2`` groups. All macro pins lie on one 16.8 um edge on
+M4, so each group is two mirrored pairs whose pin edges face a shared
+channel.
+
+The channel width follows from hold repair. A macro has 104 signal inputs,
+and each may need about five hold buffers (section 10.2), so a channel
+holds about 1,040 buffers of 0.058 to 0.073 um2, 61 to 76 um2. At 60%
+density along the 16.8 um of pin edge this gives a channel of about 8 um,
+which also offers about 390 vertical tracks on M3 and M5 for the 304 pins
+that face it. A group is then about 41 um wide and the row about 164 um,
+which leaves about 106 um for the gap and the spacing of the groups under
+their ports. The gap must be at least 19 um for the 132 south pins
+(section 6.4).
+
+6.3 Zones
+---------
+
+The logic is placed in zones that follow the data flow.
+
+====================  ======================================================
+Zone                  Contents
+====================  ======================================================
+west                  ``lsq_alloc``, the maps and pools of ``lsq_bind``,
+                      credits
+middle                ``lsq_lq`` and ``lsq_sq``, with their comparators
+                      sliced by entry
+north band            port registers and result registers under their pins
+south, over the row   read and correct stages of each macro group, write
+                      registers of ``lsq_sdata``
+east                  ``lsq_csr``, ``lsq_events`` and the crossings
+====================  ======================================================
+
+6.4 Pins
+--------
+
+Pins are placed by edge as below, in the order listed, west to east on
+the north and south edges and south to north on the west and east edges.
+The figures assume a spacing of three tracks (0.144 um), on M5 for the
+north and south edges and on M4 for the west and east edges.
+
+=====  ==========================================  =====  =====  ============
+Edge   Ports in order                              Pins   Layer  Edge use, um
+=====  ==========================================  =====  =====  ============
+north  ``ld0``, ``ld1``, ``ld2``, ``sta0``,        716    M5     103 of 270
+       ``sta1``, ``std0``, ``std1``, ``fwd0``,
+       ``fwd1``, ``fwd2``
+south  ``drn``, ``core_rst_ni``, ``core_clk_i``,   132    M5     19, in the
+       ``flush``                                                 gap
+west   ``ret``, ``cred``, ``disp``                 256    M4     37 of 68
+east   ``apb``, ``scan_en_i``, ``test_mode_i``,    113    M4     16 of 68
+       ``scan``
+=====  ==========================================  =====  =====  ============
+
+The west edge is the densest, at 54% of its length.
+
+6.5 Layers
+----------
+
+Signals are routed on M2 to M7 and the clock on M4 and above. Power uses
+M1 and M2 followpin rails and straps on M8 and M9, joined by via stacks.
+The block's supply pins are its M9 straps. The macros block M1 to M3
+completely and M4 except at their pins, and their supply stripes on M4 are
+joined to the M8 straps by via stacks.
+
+7 Power grid and IR drop
+========================
+
+The followpin rails on M1 and M2 feed the cells, and straps of 1.6 um on
+M8 and M9 spread the supply over the strip. The M9 straps run north to
+south across the full height and are the block's supply pins.
+
+The specification allows a static drop of 3% per rail, which is 21 mV at
+the typical corner's 0.70 V, with 1.5 mW for each macro (24 mW, about
+34 mA, for the 16). The standard cells' share comes from the activity of
+the workload run. The block's figure is measured from its M9 straps.
+
+In a hierarchy the drops of the levels add, because the chip's grid drops
+between the bumps and the block's straps before the block's grid
+drops between the straps and the cells. The 3% limit at the cells is
+therefore shared between the chip and the block. On ASAP7, where M9 has
+about 0.4 ohm a square, a chip grid with bumps 50 um apart was seen to
+drop 1.3% to 2.7% at the straps, depending on how the bumps land on them.
+The block's drop should therefore stay near 1% or below, and the split
+is settled with the chip team from the measured figure.
+
+8 Clocks and reset
+==================
+
+8.1 Core clock tree
+-------------------
+
+``core_clk`` enters at the middle of the south edge and drives a designed
+trunk that runs east and west along the strip. Tap buffers on the trunk
+feed local trees, one for each region of flops and macros. The
+specification allows at most 350 ps of insertion delay at every flop and
+macro clock pin, and at most 80 ps of skew, at the slow corner. On this kit
+a tree of ``BUFx12`` cells, with its wires estimated on M5, gave about
+300 ps at a similar size in LVT, so the trunk has about 50 ps of margin.
+The clock slew limit is 60 ps at the typical corner.
+
+8.2 Clock gates
+---------------
+
+Clock gates sit on entry groups and wide pipeline stages, with
+``scan_en_i`` as their test enable. Reset holds the gates open, so gated
+flops see their synchronous reset. Each gate is sized to the number of
+flops that it drives, because ``ICGx1`` meets the 60 ps slew limit only up
+to about 12 flops. The sizes below keep the slew within the limit at the
+typical corner, with each gate loaded to 80% of its 60 ps load and 0.53 fF
+for each flop and its wire.
+
+==============  ===========================  ===========
+Gate            Load at 60 ps slew, fF       Flops
+==============  ===========================  ===========
+``ICGx1``       7.7                          12
+``ICGx3``       22.8                         34
+``ICGx4``       30.1                         45
+``ICGx5``       36.5                         55
+``ICGx6p67DC``  51.4                         78
+``ICGx8DC``     61.5                         93
+==============  ===========================  ===========
+
+No buffer is placed below a gate. A gate adds its delay to its
+branch, so each free branch gets a buffer of matching delay at the same
+level of the local tree. Gated and free branches are thus balanced. A
+buffer below each gate would put about 75 ps more on the gated branches
+and break the 80 ps skew limit.
+
+8.3 Macro clocks
+----------------
+
+Each macro has a read clock and a write clock, both on ``core_clk``, and
+the macros' clocks are not gated. Their clock pins are taken off the tree
+while it is built and are then joined to the taps of the registers that
+drive them, so that a macro and its drivers are clocked together. The
+macros' only timing view is typical. Their clock-to-data of 218 ps, with
+the 10% derate that applies to such a view, gives 240 ps, which stands for
+their internal latency in the timing budgets and the clock report
+(estimate). Each macro input has a hold requirement of 50 ps at all
+corners, which costs hold buffers at the fast corner (section 10.2).
+
+8.4 APB clock and crossings
+---------------------------
+
+``apb_clk`` runs at 100 MHz and is asynchronous to ``core_clk``. The only
+crossings are inside ``lsq_csr``, through ``lsq_sync`` instances, and the
+two reset synchronizers. Counters and the error log stay in the core
+domain and are read over APB as snapshots through a request and
+acknowledge handshake, because up to 25 core events can occur in one APB
+cycle.
+
+8.5 Reset
+---------
+
+Each reset asserts asynchronously and is released through
+``lsq_reset_sync`` in its domain. What each domain does during and
+after a reset of that domain alone is given in the interface specification, section
+7. Each flop has a synchronous reset or none, except the two flops of
+each reset synchronizer, so all other flops can be scanned. Each valid
+and ready output, the slot valid bits of ``disp_id_o`` and the credit
+outputs are gated by ``core_rst_ni`` itself, so they fall as soon as the
+reset does. After a core reset the dispatcher restarts from zero credits,
+and the block returns 128 credits of each kind.
+
+9 Timing budgets
+================
+
+A core cycle is 1,176 ps. The specification's setup uncertainty of 35 ps
+leaves 1,141 ps, and with the 5% late derate on cells and nets about
+1,087 ps of delay fits in a register-to-register path. Port delays count
+from the mean clock arrival at the registers, so the insertion delay does
+not enter a port budget, but the spread of the port registers around that
+mean does. The budgets below follow.
+
+==========================================  ==========  ===========================
+Path                                        Budget, ps  Consequence
+==========================================  ==========  ===========================
+``ld``, ``sta``, ``std`` inputs, 530 ps     611         registered on entry, no
+                                                        logic in front
+``disp``, ``ret`` inputs, 650 ps            491         registered on entry
+``ld``, ``sta``, ``std`` ready outputs,     611         ready leaves a register
+530 ps
+``fwd`` outputs, 590 ps                     551         result register, then only
+                                                        the route to the pin
+``drn`` outputs, 470 ps                     671         drain register
+``flush``, ``disp_id_o``, ``cred``          491         output registers
+outputs, 650 ps
+APB ports, 4 ns of 10 ns                    5,965       registered in ``lsq_csr``
+macro read in load cycle 4                  821         route, select and
+                                                        correction in one cycle
+                                                        (estimate)
+==========================================  ==========  ===========================
+
+A 530 ps input budget leaves about 600 ps between the pin and the first
+register, which holds no more than the input route and the register's
+setup. The store queue search alone, 32 address compares and a
+youngest-older select, is far longer, so each port is registered on entry
+and the search starts in cycle 1. Ready outputs are held to the same
+530 ps, so ready is registered and never depends on the payload presented
+in the same cycle.
+
+The macro read path starts at the macro's clock pin. Its clock-to-data of
+218 ps x 1.1 = 240 ps and up to 80 ps of skew between the macro and the
+capturing registers leave 821 ps, or about 780 ps after the derate, for
+the route out of the macro row, the live-value select and the SEC-DED
+correction (estimate). That is roughly 15 gate levels of about 30 ps at
+the slow corner with room for the route, so correction stays in cycle 4
+and the byte merge in cycle 5.
+
+The reset gate on the valid and ready outputs is the block's only path
+from an input port to an output port. Held to the port budgets, with
+470 ps on ``core_rst_ni`` as an unlisted port, it would have 141 ps to the
+ready outputs, 81 ps to the ``fwd`` valid outputs and 21 ps to
+``flush_valid_o``, the slot valid bits of ``disp_id_o`` and the credit
+outputs, which lie 135 um from the reset pin. ``core_rst_ni`` is therefore
+constrained as an asynchronous input, bound by a maximum delay of one core
+period and with no hold check. The outputs fall within that bound of the
+reset reaching the pin.
+
+Hold is judged with 8 ps of uncertainty. At the fast corner a scan flop's
+clock-to-output is about 31 ps, and a small buffer adds 12 to 14 ps. A
+macro input needs 50 ps of hold and the uncertainty, so a macro clocked up
+to 30 ps after its driver lacks about 60 ps after the early derate, about
+five buffers.
+
+10 Cells, hold and scan
+=======================
+
+10.1 Threshold voltages
+-----------------------
+
+Flops and clock buffers are LVT. Logic uses LVT and SLVT, with SLVT at
+most 28% of the cells. On this kit a multiplier array closed at 800 ps
+with 16% SLVT, so at 1,176 ps the share is expected to stay well under the
+limit.
+
+10.2 Hold buffers
+-----------------
+
+Hold buffers must stay under 10% of the standard-cell area. The estimate
+below counts five buffers on each macro input and, for the scan shift
+paths, the rate that this kit showed, about 0.28 a flop. It rests on the
+macros' typical-only view (estimate).
+
+=================================  ========  ===================  ================
+Source                             Buffers   ``HB1xp67``, um2     ``BUFx2``, um2
+=================================  ========  ===================  ================
+macro inputs, 16 x 104 x 5         8,320     485                  607
+scan shift paths, 10,500 flops     2,900     169                  211
+total                              11,220    654                  818
+=================================  ========  ===================  ================
+
+The standard-cell area of 6,980 um2 at synthesis grows by 8 to 24% up to
+routing, so 10% is 750 to 870 um2. With ``BUFx2`` alone the estimate
+reaches that limit. The macros' clock pins therefore hang on the register
+taps (section 8.3), which on this kit halved the hold buffers of a design
+with scattered SRAMs, together with the clock wire setting of section 8.1.
+If the measured share still nears 10%, the ``HB1xp67`` delay cells, which
+the platform excludes by default, are released for hold repair.
+
+10.3 Scan
+---------
+
+Every flop except those of the reset synchronizers is a scan flop. The
+flow stitches 16 chains by location after global placement, from
+``scan_in_i[k]`` to ``scan_out_o[k]``. Chains 0 to 14 run through the core
+domain and chain 15 through the APB domain. No chain crosses a clock
+domain, so none needs a lockup latch, and no chain ends on the first stage
+of a synchronizer.
+With about 10,500 flops a core chain holds about 690 flops, which shift in
+about 7 us at 100 MHz. In shift mode both clocks run at 100 MHz with
+``scan_en_i`` and ``test_mode_i`` high, and each port has a budget of
+4 ns.
+
+11 Verification
+===============
+
+The protocol of IDs, binding, replay, forwarding, violation flush and drain
+is model-checked in Murphi, in one model of the messages between the block
+and its neighbours and one of the load and store pipelines cycle by cycle.
+Both run with ``make model``. They are described in *LSQ protocol models*.
+
+A SystemVerilog reference model predicts every ID, credit, result, flush
+and drain from the interface specification. The self-checking testbench
+drives the block's ports, asserts the contract of the interface
+specification, section 5, on its drivers, and compares each output with
+the reference model. Its twelve runs are ``test=workload``,
+``test=random`` with seeds 1 and 2, ``test=pools``, ``test=wrap``,
+``test=race``, ``test=overlap``, ``test=drain``, ``test=flush``,
+``test=errors``, ``test=reset_core`` and ``test=reset_apb``. What each
+covers is given in *LSQ test plan*. The workload run prints the throughput
+and latency figures of section 4.2 and gives the activity for the power
+analysis.
+
+The block is signed off by the installed ``signoff`` command, configured
+for this block in ``signoff/lsq.toml`` with the specification's limits. It
+checks the testbench on RTL and netlists, equivalence, crossings, timing
+in both modes at the slow and fast corners, the layout, the power grid and
+IR drop, and the DRC and LVS decks. No layout figure of this document has
+been measured yet. Those that rest on the macros' typical-only view stay
+estimates after layout too.
