@@ -8,6 +8,7 @@
     "rtl/lsq_sram.sv",
     "rtl/lsq_secded_enc.sv",
     "rtl/lsq_secded_dec.sv",
+    "rtl/lsq_inputs.sv",
     "rtl/lsq_alloc.sv",
     "rtl/lsq_bind.sv",
     "rtl/lsq_lq.sv",
@@ -21,14 +22,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk_i", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "apb_clk_i", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk_i",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "apb_clk_i",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_ni", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_ni", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_ni",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_ni",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lsq_tb",
-    "files": ["tb/lsq_ref.sv", "tb/lsq_tb.sv"],
+    "files": [
+      "tb/lsq_ref.sv",
+      "tb/lsq_contract.sv",
+      "tb/lsq_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -49,9 +72,22 @@
   },
   "spec": "doc/lsq.rst",
   "model": "tb/lsq_ref.sv",
-  "macros": ["fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/lsq_func.sdc"]},
-  "goal": {"figure": "bench_load_lookups_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/lsq_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_load_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,274 @@
+// ============================================================================
+// lsq_bind.sv
+// Free pools, entry binding and store address ready
+// ============================================================================
+
+module lsq_bind
+  import lsq_pkg::*;
+(
+  input  logic                                      clk_i,
+  input  logic                                      rst_ni,
+
+  // Loads in cycle 1
+  input  logic [LOAD_PORTS-1:0]                     ld_accepted_i,
+  input  logic [LOAD_PORTS-1:0][ID_W-1:0]           ld_id_i,
+  input  logic [LOAD_PORTS-1:0]                     ld_discard_i,
+  input  logic [LOAD_PORTS-1:0]                     ld_hit_i,
+  input  logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]     ld_hit_entry_i,
+  input  logic [ID_W-1:0]                           ret_load_i,
+  input  logic [LQ_ENTRIES-1:0]                     lq_valid_i,
+  output logic [LOAD_PORTS-1:0]                     ld_bound_o,
+  output logic [LOAD_PORTS-1:0]                     ld_new_o,
+  output logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]     ld_entry_o,
+  output logic [LOAD_PORTS-1:0][LQ_INDEX_W-1:0]     ld_index_o,
+
+  // Stores in cycle 1
+  input  logic [STORE_PORTS-1:0]                    st_accepted_i,
+  input  logic [STORE_PORTS-1:0]                    st_discard_i,
+  input  logic [SQ_ENTRIES-1:0]                     sq_valid_i,
+  output logic [STORE_PORTS-1:0]                    st_bind_o,
+  output logic [STORE_PORTS-1:0][SQ_ENTRIES-1:0]    st_entry_o,
+
+  // Store address ports as presented
+  input  logic [STORE_PORTS-1:0]                    sta_valid_i,
+  input  logic [STORE_PORTS-1:0][STA_PAYLOAD_W-1:0] sta_payload_i,
+  input  logic [ID_W-1:0]                           oldest_store_i,
+  output logic [STORE_PORTS-1:0]                    sta_ready_o
+);
+
+  // ==========================================================================
+  // Load queue pool
+  // ==========================================================================
+
+  logic [LQ_ENTRIES-1:0]                 lq_free;
+  logic [LQ_ENTRIES-1:0]                 lq_lowest;
+  logic [LQ_ENTRIES-1:0]                 lq_rest;
+  logic [LQ_ENTRIES-1:0]                 lq_second;
+  logic [LQ_ENTRIES-1:0]                 lq_highest;
+  logic [4:1]                            lq_has;
+  logic [LQ_INDEX_W-1:0]                 lowest_index;
+  logic [LQ_INDEX_W-1:0]                 second_index;
+  logic [LQ_INDEX_W-1:0]                 highest_index;
+  logic [LOAD_PORTS-1:0]                 ld_need;
+  logic [LOAD_PORTS-1:0]                 ld_oldest;
+  logic [LOAD_PORTS-1:0]                 ld_take;
+  logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0] ld_pick;
+  logic [LOAD_PORTS-1:0][LQ_INDEX_W-1:0] hit_index;
+  logic [LOAD_PORTS-1:0][LQ_INDEX_W-1:0] pick_index;
+
+  assign lq_free = ~lq_valid_i;
+
+  // Lowest, second lowest and highest free entries
+  assign lq_lowest  = lq_free & ~lq_below(lq_free);
+  assign lq_rest    = lq_free & ~lq_lowest;
+  assign lq_second  = lq_rest & ~lq_below(lq_rest);
+  assign lq_highest = lq_free & ~lq_above(lq_free);
+
+  // At least k free entries, k = 1 to 4
+  assign lq_has = lq_thermometer(lq_free);
+
+  // Indices are encoded beside the priority logic, so that only the final
+  // selection waits for the bind decision.
+  assign lowest_index  = lq_encode(lq_lowest);
+  assign second_index  = lq_encode(lq_second);
+  assign highest_index = lq_encode(lq_highest);
+
+  // Binding in port order. The oldest load not retired may take the last
+  // free entry, every other load leaves one behind.
+  always_comb begin
+    int taken;
+    taken = 0;
+    for (int p = 0; p < LOAD_PORTS; p++) begin
+      ld_need[p]   = ld_accepted_i[p] & !ld_discard_i[p] & !ld_hit_i[p];
+      ld_oldest[p] = ld_id_i[p] == ret_load_i;
+      if (ld_oldest[p]) begin
+        ld_take[p] = ld_need[p] & lq_has[taken + 1];
+      end else begin
+        ld_take[p] = ld_need[p] & lq_has[taken + 2];
+      end
+      taken = taken + int'(ld_take[p]);
+    end
+  end
+
+  // Port 0 takes the lowest free entry and port 1 the highest. Port 2 takes
+  // whichever of the two is left, or the second lowest when both are gone.
+  always_comb begin
+    ld_pick[0]    = lq_lowest;
+    ld_pick[1]    = lq_highest;
+    pick_index[0] = lowest_index;
+    pick_index[1] = highest_index;
+    case (ld_take[1:0])
+      2'b01: begin
+        ld_pick[2]    = lq_highest;
+        pick_index[2] = highest_index;
+      end
+      2'b11: begin
+        ld_pick[2]    = lq_second;
+        pick_index[2] = second_index;
+      end
+      default: begin
+        ld_pick[2]    = lq_lowest;
+        pick_index[2] = lowest_index;
+      end
+    endcase
+  end
+
+  always_comb begin
+    for (int p = 0; p < LOAD_PORTS; p++) begin
+      hit_index[p]  = lq_encode(ld_hit_entry_i[p]);
+      ld_bound_o[p] = ld_accepted_i[p] & !ld_discard_i[p] & (ld_hit_i[p] | ld_take[p]);
+      ld_new_o[p]   = ld_take[p];
+      ld_entry_o[p] = ld_hit_i[p] ? ld_hit_entry_i[p] : ld_pick[p];
+      ld_index_o[p] = ld_hit_i[p] ? hit_index[p] : pick_index[p];
+    end
+  end
+
+  // ==========================================================================
+  // Store queue pool
+  // ==========================================================================
+
+  logic [SQ_ENTRIES-1:0] sq_free;
+
+  assign sq_free = ~sq_valid_i;
+
+  // An accepted store always finds an entry, which the ready rule below
+  // guarantees. Port 0 binds the lowest free entry and port 1 the highest.
+  assign st_bind_o     = st_accepted_i & ~st_discard_i;
+  assign st_entry_o[0] = sq_free & ~sq_below(sq_free);
+  assign st_entry_o[1] = sq_free & ~sq_above(sq_free);
+
+  // ==========================================================================
+  // Store address ready
+  // ==========================================================================
+
+  logic [STORE_PORTS-1:0] ready_q;
+  logic [7:1]             sq_has;
+  logic [2:0]             binding;
+  logic [2:0]             accepted;
+  logic [2:0]             spare_needed;
+  logic [2:0]             oldest_needed;
+  logic [STORE_PORTS-1:0] held_oldest;
+
+  // At least k free entries, k = 1 to 7, which covers the largest threshold
+  assign sq_has = sq_thermometer(sq_free);
+
+  // Free entries less the stores binding now and those accepted now
+  assign binding       = 3'(st_accepted_i[0]) + 3'(st_accepted_i[1]);
+  assign accepted      = 3'(sta_valid_i[0] & ready_q[0]) + 3'(sta_valid_i[1] & ready_q[1]);
+  assign spare_needed  = 3'd3 + binding + accepted;
+  assign oldest_needed = 3'd1 + binding + accepted;
+
+  // A refused store that is the oldest not drained may use the last entry.
+  always_comb begin
+    for (int q = 0; q < STORE_PORTS; q++) begin
+      held_oldest[q] = sta_valid_i[q] & !ready_q[q]
+                     & (sta_payload_i[q][STA_ID_LSB +: ID_W] == oldest_store_i);
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      ready_q <= '1;
+    end else begin
+      for (int q = 0; q < STORE_PORTS; q++) begin
+        ready_q[q] <= sq_has[spare_needed] | (sq_has[oldest_needed] & held_oldest[q]);
+      end
+    end
+  end
+
+  assign sta_ready_o = ready_q;
+
+  // ==========================================================================
+  // Parallel prefix and count helpers
+  // ==========================================================================
+
+  // Bit e is set when any bit below e is set
+  function automatic logic [LQ_ENTRIES-1:0] lq_below(input logic [LQ_ENTRIES-1:0] v);
+    logic [LQ_ENTRIES-1:0] result;
+    result = v << 1;
+    for (int span = 1; span < LQ_ENTRIES; span = span * 2) begin
+      result = result | (result << span);
+    end
+    return result;
+  endfunction
+
+  // Bit e is set when any bit above e is set
+  function automatic logic [LQ_ENTRIES-1:0] lq_above(input logic [LQ_ENTRIES-1:0] v);
+    logic [LQ_ENTRIES-1:0] result;
+    result = v >> 1;
+    for (int span = 1; span < LQ_ENTRIES; span = span * 2) begin
+      result = result | (result >> span);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [SQ_ENTRIES-1:0] sq_below(input logic [SQ_ENTRIES-1:0] v);
+    logic [SQ_ENTRIES-1:0] result;
+    result = v << 1;
+    for (int span = 1; span < SQ_ENTRIES; span = span * 2) begin
+      result = result | (result << span);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [SQ_ENTRIES-1:0] sq_above(input logic [SQ_ENTRIES-1:0] v);
+    logic [SQ_ENTRIES-1:0] result;
+    result = v >> 1;
+    for (int span = 1; span < SQ_ENTRIES; span = span * 2) begin
+      result = result | (result >> span);
+    end
+    return result;
+  endfunction
+
+  // Set bits counted in a balanced tree of thermometer codes: bit k of a
+  // node is set when at least k of its inputs are set.
+  function automatic logic [4:1] lq_thermometer(input logic [LQ_ENTRIES-1:0] v);
+    logic [LQ_ENTRIES-1:0][4:0] node;
+    logic [4:0]                 merged;
+    for (int e = 0; e < LQ_ENTRIES; e++) begin
+      node[e] = {3'b000, v[e], 1'b1};
+    end
+    for (int span = 1; span < LQ_ENTRIES; span = span * 2) begin
+      for (int e = 0; e + span < LQ_ENTRIES; e = e + 2 * span) begin
+        merged = '0;
+        for (int a = 0; a <= 4; a++) begin
+          for (int b = 0; a + b <= 4; b++) begin
+            merged[a + b] = merged[a + b] | (node[e][a] & node[e + span][b]);
+          end
+        end
+        node[e] = merged;
+      end
+    end
+    return node[0][4:1];
+  endfunction
+
+  function automatic logic [7:1] sq_thermometer(input logic [SQ_ENTRIES-1:0] v);
+    logic [SQ_ENTRIES-1:0][7:0] node;
+    logic [7:0]                 merged;
+    for (int e = 0; e < SQ_ENTRIES; e++) begin
+      node[e] = {6'b000000, v[e], 1'b1};
+    end
+    for (int span = 1; span < SQ_ENTRIES; span = span * 2) begin
+      for (int e = 0; e + span < SQ_ENTRIES; e = e + 2 * span) begin
+        merged = '0;
+        for (int a = 0; a <= 7; a++) begin
+          for (int b = 0; a + b <= 7; b++) begin
+            merged[a + b] = merged[a + b] | (node[e][a] & node[e + span][b]);
+          end
+        end
+        node[e] = merged;
+      end
+    end
+    return node[0][7:1];
+  endfunction
+
+  function automatic logic [LQ_INDEX_W-1:0] lq_encode(input logic [LQ_ENTRIES-1:0] onehot);
+    logic [LQ_INDEX_W-1:0] index;
+    index = '0;
+    for (int e = 0; e < LQ_ENTRIES; e++) begin
+      index = index | ({LQ_INDEX_W{onehot[e]}} & LQ_INDEX_W'(e));
+    end
+    return index;
+  endfunction
+
+endmodule

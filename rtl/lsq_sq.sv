@@ -1,0 +1,336 @@
+// ============================================================================
+// lsq_sq.sv
+// Store queue entries and the three-load search
+// ============================================================================
+
+module lsq_sq
+  import lsq_pkg::*;
+(
+  input  logic                                     clk_i,
+  input  logic                                     rst_ni,
+  input  logic                                     scan_en_i,
+
+  // Stores binding in cycle 1
+  input  logic [STORE_PORTS-1:0]                   st_bind_i,
+  input  logic [STORE_PORTS-1:0][SQ_ENTRIES-1:0]   st_entry_i,
+  input  logic [STORE_PORTS-1:0][ADDR_W-1:0]       st_addr_i,
+  input  logic [STORE_PORTS-1:0][MASK_W-1:0]       st_mask_i,
+  input  logic [STORE_PORTS-1:0][ID_W-1:0]         st_id_i,
+  output logic [SQ_ENTRIES-1:0]                    valid_o,
+
+  // Load search, cycle 1
+  input  logic [LOAD_PORTS-1:0]                    ld_accepted_i,
+  input  logic [LOAD_PORTS-1:0][ADDR_W-1:0]        ld_addr_i,
+  input  logic [LOAD_PORTS-1:0][MASK_W-1:0]        ld_mask_i,
+  input  logic [LOAD_PORTS-1:0][ID_W-1:0]          ld_boundary_i,
+
+  // Youngest older store, cycle 2
+  output logic [LOAD_PORTS-1:0]                    y_found_o,
+  output logic [LOAD_PORTS-1:0][SQ_INDEX_W-1:0]    y_index_o,
+  output logic [LOAD_PORTS-1:0][MASK_W-1:0]        y_mask_o,
+  output logic [LOAD_PORTS-1:0]                    y_data_valid_o,
+  output logic [LOAD_PORTS-1:0][ID_W-1:0]          y_id_o,
+  output logic [LOAD_PORTS-1:0][MASK_W-1:0]        covered_o,
+
+  // Store data lookup, data cycle 1
+  input  logic [STORE_PORTS-1:0][ID_W-1:0]         sd_id_i,
+  output logic [STORE_PORTS-1:0]                   sd_found_o,
+  output logic [STORE_PORTS-1:0][SQ_INDEX_W-1:0]   sd_index_o,
+  output logic [STORE_PORTS-1:0][MASK_W-1:0]       sd_mask_o,
+
+  // Store data written, data cycle 2
+  input  logic [STORE_PORTS-1:0]                   sd_write_i,
+  input  logic [STORE_PORTS-1:0][SQ_INDEX_W-1:0]   sd_write_index_i,
+
+  // Drain pick and drain address
+  input  logic [ID_W-1:0]                          drain_id_i,
+  output logic                                     drain_found_o,
+  output logic [SQ_INDEX_W-1:0]                    drain_index_o,
+  input  logic [SQ_INDEX_W-1:0]                    drain_read_index_i,
+  output logic [ADDR_W-1:0]                        drain_addr_o,
+
+  // Drain transfer
+  input  logic                                     drain_free_i,
+  input  logic [SQ_INDEX_W-1:0]                    drain_free_index_i,
+
+  // Flush transfer of the previous edge
+  input  logic                                     flush_done_i,
+  input  logic [ID_W-1:0]                          flush_boundary_i
+);
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  logic [SQ_ENTRIES-1:0]             valid_q;
+  logic [SQ_ENTRIES-1:0]             data_valid_q;
+  logic [SQ_ENTRIES-1:0][ADDR_W-1:0] addr_q;
+  logic [SQ_ENTRIES-1:0][MASK_W-1:0] mask_q;
+  logic [SQ_ENTRIES-1:0][ID_W-1:0]   id_q;
+
+  // Bit pair_index(i, j) is set when entry i holds an older store than j.
+  logic [SQ_PAIRS-1:0]               order_q;
+
+  assign valid_o = valid_q;
+
+  // ==========================================================================
+  // Age between entries
+  // ==========================================================================
+
+  logic [SQ_ENTRIES-1:0][SQ_ENTRIES-1:0] entry_older;
+
+  always_comb begin
+    for (int i = 0; i < SQ_ENTRIES; i++) begin
+      for (int j = 0; j < SQ_ENTRIES; j++) begin
+        if (i < j) begin
+          entry_older[i][j] = order_q[pair_index(SQ_ENTRIES, i, j)];
+        end else if (i > j) begin
+          entry_older[i][j] = !order_q[pair_index(SQ_ENTRIES, j, i)];
+        end else begin
+          entry_older[i][j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Entry updates
+  // ==========================================================================
+
+  logic [STORE_PORTS-1:0][SQ_ENTRIES-1:0] bind_at;
+  logic [SQ_ENTRIES-1:0]                  bind_any;
+  logic [SQ_ENTRIES-1:0]                  written;
+  logic [SQ_ENTRIES-1:0]                  drained;
+  logic [SQ_ENTRIES-1:0]                  squashed;
+
+  always_comb begin
+    for (int e = 0; e < SQ_ENTRIES; e++) begin
+      bind_any[e] = 1'b0;
+      written[e]  = 1'b0;
+      for (int q = 0; q < STORE_PORTS; q++) begin
+        bind_at[q][e] = st_bind_i[q] & st_entry_i[q][e];
+        bind_any[e]   = bind_any[e] | bind_at[q][e];
+        written[e]    = written[e] | (sd_write_i[q] & (sd_write_index_i[q] == SQ_INDEX_W'(e)));
+      end
+      drained[e]  = drain_free_i & (drain_free_index_i == SQ_INDEX_W'(e));
+      squashed[e] = flush_done_i & valid_q[e] & !older(id_q[e], flush_boundary_i);
+    end
+  end
+
+  // The data-valid bit is cleared when the entry binds, not when it is
+  // freed, so a load that selected a store just before its drain still sees
+  // the data.
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      valid_q      <= '0;
+      data_valid_q <= '0;
+    end else begin
+      valid_q      <= bind_any | (valid_q & ~drained & ~squashed);
+      data_valid_q <= ~bind_any & (data_valid_q | written);
+    end
+  end
+
+  for (genvar e = 0; e < SQ_ENTRIES; e++) begin : g_entry
+    logic              bind_clk;
+    logic [ADDR_W-1:0] write_addr;
+    logic [MASK_W-1:0] write_mask;
+    logic [ID_W-1:0]   write_id;
+
+    always_comb begin
+      write_addr = '0;
+      write_mask = '0;
+      write_id   = '0;
+      for (int q = 0; q < STORE_PORTS; q++) begin
+        write_addr = write_addr | ({ADDR_W{bind_at[q][e]}} & st_addr_i[q]);
+        write_mask = write_mask | ({MASK_W{bind_at[q][e]}} & st_mask_i[q]);
+        write_id   = write_id | ({ID_W{bind_at[q][e]}} & st_id_i[q]);
+      end
+    end
+
+    lsq_clock_gate u_bind_gate (
+      .clk_i         (clk_i),
+      .enable_i      (bind_any[e] | !rst_ni),
+      .test_enable_i (scan_en_i),
+      .clk_o         (bind_clk)
+    );
+
+    logic [ADDR_W-1:0] addr_reg;
+    logic [MASK_W-1:0] mask_reg;
+    logic [ID_W-1:0]   id_reg;
+
+    always_ff @(posedge bind_clk) begin
+      addr_reg <= write_addr;
+      mask_reg <= write_mask;
+      id_reg   <= write_id;
+    end
+
+    assign addr_q[e] = addr_reg;
+    assign mask_q[e] = mask_reg;
+    assign id_q[e]   = id_reg;
+  end
+
+  // ==========================================================================
+  // Age matrix
+  // ==========================================================================
+
+  logic [STORE_PORTS-1:0][SQ_ENTRIES-1:0]  new_older;
+  logic [STORE_PORTS-1:0][STORE_PORTS-1:0] st_cross;
+
+  always_comb begin
+    for (int q = 0; q < STORE_PORTS; q++) begin
+      for (int r = 0; r < STORE_PORTS; r++) begin
+        st_cross[q][r] = older(st_id_i[q], st_id_i[r]);
+      end
+      for (int e = 0; e < SQ_ENTRIES; e++) begin
+        if (bind_any[e]) begin
+          new_older[q][e] = 1'b0;
+          for (int r = 0; r < STORE_PORTS; r++) begin
+            new_older[q][e] = new_older[q][e] | (bind_at[r][e] & st_cross[q][r]);
+          end
+        end else begin
+          new_older[q][e] = older(st_id_i[q], id_q[e]);
+        end
+      end
+    end
+  end
+
+  // Per entry: the port binding it, and that port's order against it
+  logic [SQ_ENTRIES-1:0][STORE_PORTS-1:0] binding_port;
+  logic [SQ_ENTRIES-1:0][STORE_PORTS-1:0] binding_older;
+
+  always_comb begin
+    for (int e = 0; e < SQ_ENTRIES; e++) begin
+      for (int p = 0; p < STORE_PORTS; p++) begin
+        binding_port[e][p]  = bind_at[p][e];
+        binding_older[e][p] = new_older[p][e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    for (int i = 0; i < SQ_ENTRIES; i++) begin
+      for (int j = i + 1; j < SQ_ENTRIES; j++) begin
+        if (bind_any[i]) begin
+          order_q[pair_index(SQ_ENTRIES, i, j)] <= |(binding_port[i] & binding_older[j]);
+        end else if (bind_any[j]) begin
+          order_q[pair_index(SQ_ENTRIES, i, j)] <= !(|(binding_port[j] & binding_older[i]));
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Load search, cycle 1
+  // ==========================================================================
+
+  logic [LOAD_PORTS-1:0][SQ_ENTRIES-1:0] candidate;
+  logic [LOAD_PORTS-1:0][SQ_ENTRIES-1:0] youngest;
+  logic [LOAD_PORTS-1:0][MASK_W-1:0]     covered;
+  logic [SQ_ENTRIES-1:0]                 data_valid_next;
+
+  // Data written at this edge counts for a load in its cycle 2.
+  assign data_valid_next = data_valid_q | written;
+
+  always_comb begin
+    for (int p = 0; p < LOAD_PORTS; p++) begin
+      covered[p] = '0;
+      for (int e = 0; e < SQ_ENTRIES; e++) begin
+        candidate[p][e] = ld_accepted_i[p] & valid_q[e]
+                        & (addr_q[e] == ld_addr_i[p])
+                        & (|(mask_q[e] & ld_mask_i[p]))
+                        & older(id_q[e], ld_boundary_i[p]);
+        covered[p]      = covered[p] | ({MASK_W{candidate[p][e]}} & mask_q[e]);
+      end
+    end
+  end
+
+  // No younger candidate exists
+  always_comb begin
+    for (int p = 0; p < LOAD_PORTS; p++) begin
+      for (int e = 0; e < SQ_ENTRIES; e++) begin
+        logic beaten;
+        beaten = 1'b0;
+        for (int f = 0; f < SQ_ENTRIES; f++) begin
+          beaten = beaten | (candidate[p][f] & entry_older[e][f]);
+        end
+        youngest[p][e] = candidate[p][e] & !beaten;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      y_found_o <= '0;
+    end else begin
+      for (int p = 0; p < LOAD_PORTS; p++) begin
+        y_found_o[p] <= |candidate[p];
+      end
+    end
+  end
+
+  // Fields of the youngest older store
+  logic [LOAD_PORTS-1:0][SQ_INDEX_W-1:0] y_index;
+  logic [LOAD_PORTS-1:0][MASK_W-1:0]     y_mask;
+  logic [LOAD_PORTS-1:0]                 y_data_valid;
+  logic [LOAD_PORTS-1:0][ID_W-1:0]       y_id;
+
+  always_comb begin
+    for (int p = 0; p < LOAD_PORTS; p++) begin
+      y_index[p]      = '0;
+      y_mask[p]       = '0;
+      y_data_valid[p] = 1'b0;
+      y_id[p]         = '0;
+      for (int e = 0; e < SQ_ENTRIES; e++) begin
+        y_index[p]      = y_index[p] | ({SQ_INDEX_W{youngest[p][e]}} & SQ_INDEX_W'(e));
+        y_mask[p]       = y_mask[p] | ({MASK_W{youngest[p][e]}} & mask_q[e]);
+        y_data_valid[p] = y_data_valid[p] | (youngest[p][e] & data_valid_next[e]);
+        y_id[p]         = y_id[p] | ({ID_W{youngest[p][e]}} & id_q[e]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    y_index_o      <= y_index;
+    y_mask_o       <= y_mask;
+    y_data_valid_o <= y_data_valid;
+    y_id_o         <= y_id;
+    covered_o      <= covered;
+  end
+
+  // ==========================================================================
+  // Store data lookup
+  // ==========================================================================
+
+  always_comb begin
+    for (int q = 0; q < STORE_PORTS; q++) begin
+      sd_found_o[q] = 1'b0;
+      sd_index_o[q] = '0;
+      sd_mask_o[q]  = '0;
+      for (int e = 0; e < SQ_ENTRIES; e++) begin
+        logic match;
+        match         = valid_q[e] & (id_q[e] == sd_id_i[q]);
+        sd_found_o[q] = sd_found_o[q] | match;
+        sd_index_o[q] = sd_index_o[q] | ({SQ_INDEX_W{match}} & SQ_INDEX_W'(e));
+        sd_mask_o[q]  = sd_mask_o[q] | ({MASK_W{match}} & mask_q[e]);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Drain pick and address
+  // ==========================================================================
+
+  always_comb begin
+    drain_found_o = 1'b0;
+    drain_index_o = '0;
+    drain_addr_o  = '0;
+    for (int e = 0; e < SQ_ENTRIES; e++) begin
+      logic match;
+      match         = valid_q[e] & data_valid_q[e] & (id_q[e] == drain_id_i);
+      drain_found_o = drain_found_o | match;
+      drain_index_o = drain_index_o | ({SQ_INDEX_W{match}} & SQ_INDEX_W'(e));
+      drain_addr_o  = drain_addr_o | ({ADDR_W{drain_read_index_i == SQ_INDEX_W'(e)}} & addr_q[e]);
+    end
+  end
+
+endmodule

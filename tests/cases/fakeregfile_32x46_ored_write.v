@@ -1,0 +1,38 @@
+// ============================================================================
+// fakeregfile_32x46_ored_write.v
+// Faulty register file model that ORs each write into the word
+// ============================================================================
+
+module fakeregfile_32x46 (
+  input  wire        rclk,
+  input  wire        wclk,
+  input  wire        ren_in,
+  input  wire [4:0]  raddr_in,
+  output reg  [45:0] rdata_out,
+  input  wire        wen_in,
+  input  wire [4:0]  waddr_in,
+  input  wire [45:0] wdata_in,
+  input  wire [45:0] wmask_in
+);
+
+  reg [45:0] memory [0:31];
+
+  // Fault: the mask is ignored and the old word is ORed in
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= wdata_in | memory[waddr_in];
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+  always @(posedge rclk) begin
+    assert (!(ren_in && wen_in && raddr_in == waddr_in))
+      else $error("fakeregfile_32x46: read and write of word %0d on one edge", raddr_in);
+  end
+
+endmodule
