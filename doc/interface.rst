@@ -243,7 +243,10 @@ Any other load needs at least two free entries, counting the binds of lower
 ports in the same cycle. A load that finds no entry returns replay_entry.
 Entries freed by a retire pointer registered at edge *r* can be bound from
 cycle *r* + 2, and squashed entries from cycle *f* + 2 after a flush at *f*.
-The number of entries is ``LQ_ENTRIES`` in ``lsq_pkg``.
+The number of entries is ``LQ_ENTRIES`` in ``lsq_pkg``. A load that finds
+no entry returns replay_entry alone, even when an older store would also
+block it. The store queue has 32 entries, and its squashed entries can be
+bound from cycle *f* + 2.
 
 Search. The load searches the store queue as it stands in cycle *b* + 1:
 stores whose address was accepted at edge *b* - 1 or earlier, and which have
@@ -280,7 +283,10 @@ counts.
 
 The oldest offender found by the stores accepted at edge *s* is presented on
 ``flush_valid_o`` from cycle *s* + 3, with ``by_store0`` and ``by_store1``
-telling which ports found that load.
+telling which ports found that load. A load squashed by a flush
+transferred at edge *s* + 1 or earlier is never an offender, and an
+offender younger than a waiting flush, or than a flush that transfers in
+the same cycle, is dropped.
 
 4.5 Store data
 --------------
@@ -308,8 +314,13 @@ acceptance and the transfer at edge *n*.
 
 The oldest store is drained once it is committed (the registered
 ``ret_store_i`` has passed it) and its data has been written. One store can
-be drained every cycle. The drain payload holds the corrected data, even
-when a single-bit error was corrected. Its store queue entry stays
+be drained every cycle. A store is picked for the drain in cycle *c* when
+it is the next store in ID order, its data was accepted at edge *c* - 3 or
+earlier, the retire pointer registered at edge *c* - 1 has passed it, and
+fewer than three picked stores wait for their transfer (or one transfers
+at edge *c*). It is presented on ``drn`` from cycle *c* + 3. The drain
+payload holds all 64 data bits as written, corrected, even when a
+single-bit error was corrected. Its store queue entry stays
 searchable until the drain transfer, and is free at the transfer edge *t*.
 A store address accepted at edge *t* can then bind it. The cache must
 return a drained store's bytes for every load accepted at edge *t* or later.
@@ -326,7 +337,10 @@ cycle *n* + 1 when
 - *F* - *B* - *A* is at least 3, or
 - *F* - *B* - *A* is at least 1, port *Q* held a valid store in cycle *n* that
   was not accepted, and that store's ID is the oldest store ID not yet
-  drained.
+  drained, taken before a drain at edge *n*.
+
+*B* counts every store accepted at edge *n* - 1, including one that a flush
+at that edge discarded.
 
 One entry is thus kept for the oldest store, which can always bind, and any
 other store can always bind once accepted.
@@ -440,9 +454,15 @@ after the APB reset ends completes normally.
 
 The APB interface is APB3 with 32-bit data. Addresses are byte addresses,
 and each access is a whole word. An access to an address not listed below
-completes with ``apb_pslverr_o`` high. Reads of the counters and the error
+completes with ``apb_pslverr_o`` high, as does a write to a read-only
+register, which changes nothing. Reads of the counters and the error
 log take a snapshot in the core domain, so an access takes several APB
 cycles. Every counter counts from zero after a core reset and wraps at 2^32.
+Counters and the error log change at the transfer that they count, and an
+operation that a flush discards at its acceptance edge is still counted.
+The APB side sees a core reset through a synchronizer, so for two to three
+APB cycles after a core reset starts or ends an access may still see the
+previous state.
 
 =======  ============  ======  ===============================================
 Offset   Name          Access  Description
@@ -466,7 +486,11 @@ Error injection. A write to INJECT with bit 0 set arms a single-bit error
 (data bit 0 of the low half is inverted) and with bit 1 set a double-bit
 error (data bits 0 and 1 of the low half), bit 1 taking precedence. The
 next store data accepted after the write reaches the core domain is written
-with the error into every copy. Each write arms one error. CORRECTED and
+with the error into every copy. Each write arms one error, and a later
+write replaces an armed error that has not been used. Store data that a
+flush discards at its acceptance edge still uses the armed error. The
+error bits of a forward result cover both halves of the source store's
+word, and are set only when a store forwarded. CORRECTED and
 UNCORRECT count each forward result and each drain transfer whose read
 found an error. The error log holds the latest such read, with the
 syndrome of the low half when both halves show an error.
