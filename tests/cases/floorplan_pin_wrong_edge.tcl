@@ -1,5 +1,5 @@
 # ============================================================================
-# pin_wrong_edge.tcl
+# floorplan_pin_wrong_edge.tcl
 # Bad case: an APB pin moved to the west edge
 # ============================================================================
 set bterm [$block findBTerm apb_psel_i]

@@ -1,0 +1,111 @@
+# ============================================================================
+# config.tcl
+# Design, kit and floorplan settings of the lsq flow
+# ============================================================================
+# Sourced by yosys, openroad and the floorplan check alike, so it holds plain
+# settings only.
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+set design           lsq
+set flow_root        [file normalize [file join [file dirname [info script]] ..]]
+set flow_dir         [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "$flow_root/build/flow"}]
+set core_period_ps   1176
+set threads          8
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set platform_dir     $::env(FLOW_HOME)/platforms/asap7
+set lib_dir          $platform_dir/lib/NLDM
+set macro_name       fakeregfile_32x46
+
+# LVT first with SLVT allowed; the flops and clock buffers are LVT
+set vt_tags          {L SL}
+set vt_names         {LVT SLVT}
+
+proc corner_libs {corner} {
+    set libs {}
+    foreach vt $::vt_names {
+        lappend libs \
+            $::lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $::lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+            $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+            $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    return $libs
+}
+
+set slow_libs        [corner_libs SS]
+set flop_lib         $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set macro_lib        $lib_dir/$macro_name.lib
+
+set tech_lef         $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs        {}
+foreach tag $vt_tags { lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef }
+set macro_lef        $platform_dir/lef/$macro_name.lef
+
+# DFFHQx4 has no scan twin, and the fractional drives congest the rows
+set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+set tie_high         {TIEHIx1_ASAP7_75t_L H}
+set tie_low          {TIELOx1_ASAP7_75t_L L}
+set tap_cell         TAPCELL_ASAP7_75t_L
+set site             asap7sc7p5t
+set row_height       0.270
+set site_width       0.054
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilization      0.50
+set aspect_ratio     4.0
+# Die margins keep the die at the core's aspect ratio
+set core_margin_y    0.54
+set core_margin_x    2.16
+
+# Macro row along the south edge, one group of four copies for each read port
+set macro_read_order    {0 1 2 3}
+set macro_halo          1.08
+set hold_buffer         BUFx2_ASAP7_75t_L
+set hold_buffers_per_pin 5
+set channel_density     0.6
+set tap_distance        25
+
+# Pins: each side lists its ports in placement order, west to east or
+# south to north
+set pin_layer(north)  M5
+set pin_layer(south)  M5
+set pin_layer(west)   M4
+set pin_layer(east)   M4
+set pin_pitch_tracks  3
+set pin_sides {
+    north {ld0_* ld1_* ld2_* sta0_* sta1_* std0_* std1_* fwd0_* fwd1_* fwd2_*}
+    south {drn_* core_rst_ni core_clk_i flush_*}
+    west  {ret_* cred_* disp_*}
+    east  {apb_* scan_en_i test_mode_i scan_*}
+}
+
+# ----------------------------------------------------------------------------
+# Routing and power
+# ----------------------------------------------------------------------------
+set signal_layers    {M2 M7}
+set clock_layers     {M4 M7}
+set power_layers     {M8 M9}
+
+# Straps: width, pitch and offset in um; each net gets one strap a pitch
+set strap(M9)        {1.600 21.600 5.400}
+set strap(M8)        {1.600 10.800 2.700}
+set strap(macro_M5)  {0.120 1.200 0.300}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density    0.60
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set core_chains      15
+set apb_chains       1

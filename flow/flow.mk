@@ -1,0 +1,87 @@
+# ============================================================================
+# flow.mk
+# Make rules of the lsq physical flow
+# ============================================================================
+# A stage is redone when the content of one of its inputs changes. Each input
+# has a stamp that holds its hash and is rewritten only when the hash moves,
+# so a fresh checkout with new file dates rebuilds nothing.
+
+FLOW_DIR      ?= build/flow
+FLOW_RTL      ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FLOW_STAMPS   := $(FLOW_DIR)/stamps
+FLOW_LOGS     := $(FLOW_DIR)/logs
+FLOW_OPENROAD := openroad -no_init -exit
+FLOW_SETUP    := flow/config.tcl flow/setup.tcl
+FLOW_SDC      := constraints/lsq_func.sdc constraints/lsq_common.sdc
+FLOW_LEFS      = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+                 asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef)
+
+export FLOW_DIR
+export FLOW_RTL
+
+flow_stamp = $(foreach file,$(1),$(FLOW_STAMPS)/$(file).sha256)
+
+# Run a stage script, keep its log and show the end of it on failure
+define flow_run
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: $(1)"
+	@$(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(1).log; exit 1; }
+endef
+
+.PHONY: synth scan floorplan pdn place check-floorplan flow-clean FORCE
+
+synth:     $(FLOW_DIR)/1_synth.v
+scan:      $(FLOW_DIR)/scan.odb
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn:       $(FLOW_DIR)/pdn.odb
+place:     $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.png
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+$(FLOW_STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(FLOW_DIR)/1_synth.v: $(call flow_stamp,$(FLOW_RTL) flow/config.tcl flow/synth.tcl)
+	$(call flow_run,synth,TMPDIR=/tmp yosys -c flow/synth.tcl)
+
+$(FLOW_DIR)/scan.odb: $(call flow_stamp,$(FLOW_DIR)/1_synth.v $(FLOW_SETUP) flow/scan.tcl)
+	$(call flow_run,scan,$(FLOW_OPENROAD) flow/scan.tcl)
+
+$(FLOW_DIR)/floorplan.odb: $(call flow_stamp,$(FLOW_DIR)/scan.odb $(FLOW_SETUP) flow/floorplan.tcl)
+	$(call flow_run,floorplan,$(FLOW_OPENROAD) flow/floorplan.tcl)
+
+$(FLOW_DIR)/pdn.odb: $(call flow_stamp,$(FLOW_DIR)/floorplan.odb $(FLOW_SETUP) flow/pdn.tcl)
+	$(call flow_run,pdn,$(FLOW_OPENROAD) flow/pdn.tcl)
+
+$(FLOW_DIR)/place.odb: $(call flow_stamp,$(FLOW_DIR)/pdn.odb $(FLOW_SETUP) $(FLOW_SDC) \
+                       flow/place.tcl flow/scan_stitch.tcl)
+	$(call flow_run,place,$(FLOW_OPENROAD) flow/place.tcl)
+
+$(FLOW_DIR)/place.png: $(call flow_stamp,$(FLOW_DIR)/place.odb flow/picture.py)
+	$(call flow_run,picture,klayout -zz -r flow/picture.py -rd def=$(FLOW_DIR)/place.def \
+	    -rd lefs="$(FLOW_LEFS)" -rd png=$@)
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+# Each bad case must fail the check before the placed design is held to it
+FLOW_CASES := $(wildcard tests/cases/floorplan_*.tcl)
+
+check-floorplan: $(FLOW_DIR)/place.odb
+	@for case in $(FLOW_CASES); do \
+	    if CHECK_CASE=$$case $(FLOW_OPENROAD) tests/check_floorplan.tcl > $(FLOW_LOGS)/check_$$(basename $$case .tcl).log 2>&1; then \
+	        echo "check-floorplan: bad case $$case passed"; exit 1; \
+	    fi; \
+	    echo "check-floorplan: bad case $$case fails as it must"; \
+	done
+	$(FLOW_OPENROAD) tests/check_floorplan.tcl
+
+flow-clean:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_STAMPS)
