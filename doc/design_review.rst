@@ -105,3 +105,33 @@ S5    A load could retire before the flush      high      The reorder buffer pas
 
 The clock checks of R9 need a built clock tree, so they run from the first
 full layout pass onwards. Every other case is covered before layout.
+
+3 Review of the ID lookup change
+================================
+
+Dropping the ID-to-entry maps in favour of ID compares and age matrices
+(LSQ allocation and forwarding, section 2.8) was reviewed in the same way,
+by a reviewer who had no part in it and read only the requirements and the
+plan. The table below gives each case found and what became of it.
+
+====  ========================================  ========  ============================================  ========================
+Case  Failing case                              Severity  Fix                                           Covered by
+====  ========================================  ========  ============================================  ========================
+A1    An age matrix cleared when the drain      high      Freeing clears nothing: a bind writes its     ``test=drain``
+      freed the older of two stores that                  entry's row and column, and free entries are
+      cover a load gave that load no youngest             masked by their valid bits (block
+      source, or two, in its select cycle.                specification, section 2.7).
+A2    Entries bind out of ID order, so an       high      A bind writes its row from wraparound         ``test=race``,
+      in-order age matrix marked an older load            compares with every valid entry and the       ``test=random``
+      younger and flushed the wrong offender.             other binds of its cycle (section 2.7).
+A3    The budget counted the map flops saved    low       Recounted in section 2.8: about even in       none needed
+      but not the comparators and matrices.               flops, with 240 ID comparators added.
+A4    A free entry's stale ID could match a     low       A lookup matches only a valid entry, on all   ``test=wrap``
+      reissued ID and be used twice.                      eight ID bits (section 2.7).
+A5    The plan's cycle table and zones still    low       Text brought up to date.                      none needed
+      named the maps.
+====  ========================================  ========  ============================================  ========================
+
+The requirements describe a four-bank map held in flops. Nothing changes
+at the ports, but the departure stays open until the block's owner accepts
+it.

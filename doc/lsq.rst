@@ -45,8 +45,10 @@ squashed.
 -----------
 
 ``lsq_bind`` gives an operation a physical entry when its address is
-accepted. IDs are mapped to entries by four-bank maps held in flops, one
-for loads and one for stores. Each pool keeps one entry for its oldest
+accepted. Every entry holds the ID of its operation, so an ID is mapped to
+its entry by comparing it with the IDs of all entries at once, in place of
+the separate ID-to-entry maps of the first plan (section 2.8). Each pool
+keeps one entry for its oldest
 operation, so the oldest load or store can always bind. A load that finds
 no entry returns replay_entry (the interface specification, section 4.3).
 A store address is refused by a registered ready that counts every pending
@@ -106,6 +108,36 @@ forwarded bytes and queues up to 8 results for its ``fwd`` port.
 ``lsq_drain`` reads the oldest committed store through the drain group and
 presents one store a cycle to the L1 store buffer.
 
+2.7 Ages
+--------
+
+The load queue and the store queue each keep an age matrix, one bit for
+every pair of entries. Entries bind out of ID order, so a bind writes its
+entry's row and column from wraparound comparisons of its ID with every
+valid entry and with the other binds of the same cycle. Freeing an entry
+clears nothing, because a free entry's bits are masked by its valid bit
+and a read of the matrix may still be in flight. The oldest offender and
+the youngest older store are then found by a reduction over the matrix.
+An ID lookup matches only a valid entry, on all eight ID bits.
+
+2.8 Changes from the first plan
+-------------------------------
+
+The first plan held two ID-to-entry maps in flops (128 x 7 bits for loads
+and 128 x 6 bits for stores, in four banks). Each queue entry must hold its
+operation's ID anyway to judge age, so the lookups compare that ID
+instead, and the maps were left out. This saves 1,664 map flops and their
+read multiplexers, and the lookups of three loads, two store data and the
+drain need no bank arbitration. It costs 240 ID comparators of 8 bits.
+The age matrices (section 2.7) cost 1,128 flops at 48 load entries (496 at
+32) and 496 in the store queue, so the flop count is about even, while the
+matrices make the oldest and youngest selections shallow. The matrices
+grow with the square of the entry count, which section 5 counts. The
+requirements describe the four-bank map, so this is a departure from them
+that the block's owner must accept. The change was reviewed like the plan,
+and its cases are in the review table (LSQ allocation and forwarding:
+review, section 2).
+
 3 Units
 =======
 
@@ -118,8 +150,8 @@ Unit                  Function                            Main state
 ``lsq_alloc``         windows, IDs for four slots,        head and tail pointers, credit
                       boundaries, credits, retire         counters, registered retire
                       pointers, flush rollback            pointers
-``lsq_bind``          free pools, reserved entries,       128 x 7 load map, 128 x 6 store
-                      ID-to-entry maps                    map, pool vectors
+``lsq_bind``          free pools, reserved entries,       pool vectors, store address
+                      entry choice, store address ready   ready registers
 ``lsq_lq``            ``LQ_ENTRIES`` loads, violation     about 80 flops an entry, flush
                       compare for two store addresses,    register
                       oldest offender
@@ -158,9 +190,9 @@ edge that closes that cycle.
 =====  ========================  ========================  =====================  =====================
 Cycle  Load port                 Store address port        Store data port        Drain
 =====  ========================  ========================  =====================  =====================
-1      bind an LQ entry through  bind an SQ entry, write   map ID to SQ entry,    pick the oldest
-       the load map, compare     entry, map and mask at    read mask, encode      committed store with
-       with the 32 SQ entries    the end, compare with     both halves            written data, map
+1      bind an LQ entry by ID    bind an SQ entry, write   find the SQ entry by   pick the oldest
+       compare, compare with     entry, ID and mask at     ID, read mask, encode  committed store with
+       the 32 SQ entries         the end, compare with     both halves            written data, find
                                  the LQ and with loads                            its ID
                                  in their cycle 1
 2      youngest older store,     qualify matches by each   write 8 macros, the    macro read address
@@ -278,7 +310,7 @@ The logic is placed in zones that follow the data flow.
 ====================  ======================================================
 Zone                  Contents
 ====================  ======================================================
-west                  ``lsq_alloc``, the maps and pools of ``lsq_bind``,
+west                  ``lsq_alloc``, the pools of ``lsq_bind``,
                       credits
 middle                ``lsq_lq`` and ``lsq_sq``, with their comparators
                       sliced by entry
