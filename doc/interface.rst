@@ -265,7 +265,9 @@ otherwise                                     forwarded = load mask AND *Y*'s ma
                                               data = *Y*'s bytes in forwarded
 ============================================  =====================================
 
-A load that replays keeps its entry if it had one. It is presented again
+A load reads the store data macros only when it forwards, so a load that
+replays, or takes every byte from the cache, reads nothing. A load that
+replays keeps its entry if it had one. It is presented again
 only after its replay result has been transferred on its ``fwd`` port, and
 it is then searched afresh.
 
@@ -422,7 +424,22 @@ store data and APB error injection        the next store data accepted after the
 
 Results of loads accepted at or before a flush transfer are still
 returned in order, squashed ones included, and the receiver discards the
-squashed ones.
+squashed ones. The rules below complete the flush.
+
+- Store data accepted before a flush transfer for a store that the flush
+  squashes is discarded at the transfer edge and never written.
+- Load queue entries squashed at edge *f* take no part in the violation
+  compare from cycle *f* + 1, although they can be bound only from cycle
+  *f* + 2.
+- A group presented in cycle *f* - 1 takes its IDs at edge *f*. The flush
+  squashes them, they are still returned on ``disp_id_o`` in cycle *f* + 1,
+  and their credits come back in cycle *f* + 2 with the other squashed IDs.
+- An offender that reaches the flush register at the edge of a flush
+  transfer is dropped when that transfer squashes it, and becomes the next
+  flush payload when it is older than the flushed load.
+- The exception of section 4.8 applies when the refused store was the
+  oldest store not drained in the cycle of the refusal. A store that
+  becomes the oldest by a drain at that edge needs one more refusal.
 
 7 Reset
 =======

@@ -343,10 +343,12 @@ for the interface specification.
    read edge of a load accepted at *b* that replayed for that data.
 2. Store data accepted before a flush transfer for a store that the flush
    squashes is discarded at the transfer edge and not written.
-3. SQ entries squashed by a flush transfer at edge *f* are free at *f*, like
-   an entry freed by the drain, so a store accepted at *f* can bind one at
-   *f* + 1, and ``staQ_ready_o`` counts them from cycle *f* + 1. Rule 2 keeps
-   a late write away from a rebound entry.
+3. SQ entries squashed by a flush transfer at edge *f* are free at *f* in
+   the model, like an entry freed by the drain. The interface
+   specification frees them later, for binds from cycle *f* + 2 (section
+   4.3). An earlier free lets a rebound entry be written sooner, so the
+   model's check of rule 2 holds for the later free too, while its ready
+   figures differ from the block's in the two cycles after a flush.
 4. LQ entries squashed by a flush transfer at edge *f* take no part in the
    violation compare from cycle *f* + 1, although they can be bound only
    from cycle *f* + 2.
