@@ -5,10 +5,9 @@
 SHELL   := /bin/bash
 THREADS ?= 8
 CONFIG  := signoff/lsq.toml
-SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
 RTL     := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all ci lint bench mutants model check-macro fourstate early check-floorplan signoff
+.PHONY: all ci ci-function ci-flow lint bench mutants model check-macro fourstate early
 
 all: place
 
@@ -16,22 +15,38 @@ all: place
 # Function
 # ----------------------------------------------------------------------------
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module lsq $(RTL) models/fakeregfile_32x46.v
+	verilator --lint-only -Wall --top-module lsq $(RTL) models/fakeregfile_32x46.v tests/lint/ICGx1_ASAP7_75t_L.v
 
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+	signoff run $(CONFIG) -j 4 --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run $(CONFIG) -j 4 --only lock,design,bench,mutants --out build/signoff/mutants
 
 model:
 	model/run.sh
 
+# The macro model check must fail on each deliberately wrong model first
 check-macro:
+	@for model in tests/cases/fakeregfile_32x46_*.v; do \
+	    if python3 tests/check_macro_model.py $$model > /dev/null 2>&1; then \
+	        echo "check-macro: bad model $$model passed"; exit 1; \
+	    fi; \
+	    echo "check-macro: bad model $$model fails as it must"; \
+	done
 	python3 tests/check_macro_model.py models/fakeregfile_32x46.v
 
+# Icarus cannot read some packed-array selects of the RTL, so the RTL is
+# elaborated by Yosys first; the bad case drops the PREADY reset
 fourstate:
-	tests/fourstate/run.sh
+	@mkdir -p build/fourstate
+	sed -f tests/cases/lsq_csr_ready_no_reset.sed rtl/lsq_csr.sv > build/fourstate/lsq_csr_ready_no_reset.sv
+	@if tests/fourstate/run.sh --elaborate --replace rtl/lsq_csr.sv build/fourstate/lsq_csr_ready_no_reset.sv \
+	    > build/fourstate/bad_case.log 2>&1; then \
+	    echo "fourstate: bad case passed"; exit 1; \
+	fi
+	@echo "fourstate: bad case fails as it must"
+	tests/fourstate/run.sh --elaborate
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -39,9 +54,15 @@ fourstate:
 include flow/flow.mk
 
 early: $(FLOW_DIR)/place.odb
-	$(SIGNOFF) --early $(FLOW_DIR)/place.odb --out build/signoff/early
+	signoff run $(CONFIG) -j $(THREADS) --early $(FLOW_DIR)/place.odb --out build/signoff/early
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: lint check-macro fourstate mutants place check-floorplan early
+# The function checks and the flow run side by side
+ci-function: lint check-macro fourstate mutants
+
+ci-flow: place check-floorplan early
+
+ci:
+	$(MAKE) -j 2 ci-function ci-flow

@@ -36,6 +36,13 @@ The model takes its sizes from ``lsq_pkg`` (``LQ_ENTRIES`` and
 The core clock period comes from ``+period_ns`` and the APB clock runs at
 10 ns with a 3.331 ns phase offset, so that the two clocks never align.
 
+Every address carries upper bits 43:24 taken from one of eight bases, which
+are drawn from the run's seed in complementary pairs, so that each upper
+bit is set in half of the bases. The base is chosen by the low address
+bits, so loads and stores to one address still meet. Payloads of idle
+ports and the empty slots of ``disp_slot_i`` carry random values with
+their valid bits low.
+
 2 Checks
 ========
 
@@ -55,15 +62,15 @@ Output                              Check
 ``flush_valid_o`` and payload       exact cycle, ID and port bits, including replacement
 ``disp_id_o``                       valid bits in every cycle, every field of valid slots
 ``cred_load_o``, ``cred_store_o``   exact count in every cycle
-``drn_valid_o`` and payload         order, address, mask and data under the mask, only for a
-                                    committed store with data, and held while not ready
+``drn_valid_o`` and payload         exact cycle from the pick rule (4.7), every payload bit,
+                                    and held while not ready
 counters and ``ERRLOG``             exact values read over APB with the core idle
 ``INJECT``                          the bits last written, zero after an APB reset
 ==================================  =========================================================
 
-A drain may come at any time after its store is committed, but a committed
-store with data that waits more than 12 cycles with ``drn_ready_i`` high
-fails the run. The ``ERRLOG`` syndrome depends on the columns of the code,
+The model picks a store for the drain in the cycle that section 4.7 gives,
+with at most three picked stores waiting, and expects it on ``drn`` from
+the third cycle after the pick. The ``ERRLOG`` syndrome depends on the columns of the code,
 so it is checked for being non-zero and the same for every error of one
 kind. In reset every ready and valid output must be low from the instant
 ``core_rst_ni`` falls, and credits and slot valid bits must be zero from
@@ -99,28 +106,44 @@ Run                        Stimulus                                         Case
                            ``fwd``, ``drn`` and ``flush``, withdrawals      data of its source meet
 ``test=random +seed=2``    the same with heavier stalls and slower          violation while a flush
                            retirement                                       waits
-``test=pools``             LQ filled by younger loads while the oldest      R1, S1, S3, two loads
-                           arrives late, SQ bursts with the oldest store    bind with one unreserved
-                           last, with exactly one unreserved and the        entry left
-                           reserved entry free, and the refused oldest
-                           store moved to the other port
-``test=wrap``              full load and store windows in turn, IDs         ID wraparound
-                           wrapping several times
+``test=pools``             LQ filled by younger loads while the oldest      R1, S1, S3 and their
+                           arrives late, the sequences of R1, S1 and S3     counterexamples, two
+                           from exactly three free SQ entries, SQ bursts    loads bind with one
+                           with the oldest store last, with exactly one     unreserved entry left
+                           unreserved and the reserved entry free, and the
+                           refused oldest store moved to the other port,
+                           with store IDs on both sides of 128
+``test=wrap``              full load and store windows in turn, IDs         A4, ID wraparound
+                           wrapping several times, then every LQ entry
+                           filled once and 320 loads at low occupancy, so
+                           each load ID returns while its old entry is free
 ``test=race``              load to the bytes of an older store accepted     R3, R6, load and older
-                           -2 to +2 cycles from the store address, and      store address at one
-                           all 80 orders of loads, stores and empty slots   edge
-                           in a dispatch group
-``test=overlap``           partial overlaps of one, two and three older     R4
-                           stores, and late store addresses after a
-                           partial forward
-``test=drain``             drain held 20 cycles while a younger load        R10, S2, bind and free
-                           forwards from it, and drain, free and rebind     of one entry, drain and
-                           while a load that selected the entry is in       forward of one entry
-                           flight
-``test=flush``             violations on both store ports in one cycle,     S4, S5, two violations in
-                           older and younger violations while a flush       one cycle, a flush and a
-                           waits, operations and a dispatch group in the    squashed operation, a
-                           transfer cycle, retirement held back             flush and a dispatch group
+                           -2 to +2 cycles from the store address, a load   store address at one
+                           forwarding from a younger store while an older   edge, macro write and
+                           store address arrives -2 to 0 cycles later, in   read on one edge
+                           30 LQ entries in turn, store data -1 to +2
+                           cycles from its load, and all 80 orders of
+                           loads, stores and empty slots in a dispatch
+                           group
+``test=overlap``           partial overlaps of one, two and three older     R4 and its
+                           stores, late store addresses after a partial     counterexample
+                           forward, and the R4 sequence with the older
+                           store's address and data late
+``test=drain``             drain held 20 cycles while a younger load        R10, S2, A1, bind and
+                           forwards from it, the older of two covering      free of one entry, drain
+                           stores drained zero to two cycles after the      and forward of one entry
+                           load behind 0, 7 or 14 held stores, and drain,
+                           free and rebind while a load that selected the
+                           entry is in flight, with the entry moved by
+                           held stores
+``test=flush``             violations on both store ports in one cycle,     S4, S5 and their
+                           older and younger violations while a flush       counterexamples, two
+                           waits, operations and a dispatch group in the    violations in one cycle,
+                           transfer cycle, a store dispatched one cycle     a flush and a squashed
+                           before it, retirement held back, and eight       operation, a flush and a
+                           rounds with every LQ entry in use, in which      dispatch group
+                           one-byte stores find the loads youngest first
+                           while the flush waits
 ``test=errors``            single, double and both-bit injection,           R8, store data and error
                            forwarded to three ports and drained, both       injection
                            data ports in one cycle, and every counter
@@ -133,7 +156,17 @@ Run                        Stimulus                                         Case
 =========================  ===============================================  ==========================
 
 R2 is covered by the contract assertion on store data in every run. R9 is
-a clock tree case and has no testbench run.
+a clock tree case and has no testbench run. A2 is covered by the random
+runs and by the flush rounds, whose loads bind out of ID order. The macro
+model stops a run when a word is written and read on one edge, which is
+the check of the race run's late store data and of R10.
+
+In the flush rounds the load *k* places younger than the oldest is
+presented *k*-th from last in the order of entries 31 + *s* *k* modulo
+32, with the stride *s* taking the odd values 31, 27, 1, 5, 13, 21, 9
+and 17, so that when entries are taken lowest first, each round ranks a
+different set of entry pairs and each entry meets each byte position
+once.
 
 4 Figures
 =========
@@ -172,10 +205,11 @@ squashed before it reached the flush register       flushed load is presented as
 a load that finds no entry and is also blocked      ``replay_store`` is not judged
 by an older store
 drain data of a double-bit error                    data as read, with data bits 0 and 1 inverted
-drain data outside the store's mask                 not judged
 ``ERRLOG`` after a core reset                       not judged until the next error
 the first APB access after a core reset ends        either an error with data zero or a value no
                                                     larger than the model's count
 an operation discarded at a flush transfer edge     counted in ``LOADS`` or ``STORES``, since it was
                                                     accepted
+stores accepted at edge *n* and discarded by a      counted in *A* of the store address ready rule,
+flush at that edge                                  as *B* counts them one edge later
 ==================================================  ===============================================

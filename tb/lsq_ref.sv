@@ -55,8 +55,7 @@ module lsq_ref
   output logic [143:0]   exp_disp_id,
   output logic [7:0]     exp_cred_load,
   output logic [7:0]     exp_cred_store,
-  output logic           exp_drn_allowed,
-  output logic           exp_drn_overdue,
+  output logic           exp_drn_valid,
   output logic [115:0]   exp_drn_payload,
 
   // Register view
@@ -82,8 +81,8 @@ module lsq_ref
   // Store data inside this many core cycles of an INJECT write is ambiguous
   localparam int INJECT_WINDOW = 50;
 
-  // Limit for a committed store with data that the drain leaves waiting
-  localparam int DRAIN_LIMIT = 12;
+  // Stores picked for the drain and not yet transferred, at most
+  localparam int DRAIN_DEPTH = 3;
 
   // ==========================================================================
   // Age and reporting
@@ -133,7 +132,6 @@ module lsq_ref
   int          squashed_1;
   int          squashed_2;
   int          sta_prev_all;
-  int          sta_prev_kept;
 
   // Load queue by load ID
   bit          ld_live  [256];
@@ -169,7 +167,8 @@ module lsq_ref
   logic [143:0] disp_next;
   int          cred_load_next;
   int          cred_store_next;
-  int          drain_wait;
+  logic [7:0]  pick_ptr;
+  int          pick_cyc [$];
 
   // Counters and error log
   logic [31:0] cnt [8];
@@ -225,7 +224,6 @@ module lsq_ref
     squashed_1 = 0;
     squashed_2 = 0;
     sta_prev_all = 0;
-    sta_prev_kept = 0;
     lq_used = 0;
     lq_release.delete();
     for (int p = 0; p < 3; p++) begin
@@ -248,7 +246,8 @@ module lsq_ref
     cred_store_out = 0;
     cred_load_next = 0;
     cred_store_next = 0;
-    drain_wait = 0;
+    pick_ptr = 0;
+    pick_cyc.delete();
     for (int i = 0; i < 8; i++)
       cnt[i] = 0;
     // The error log lives in the core domain, so its value after a core
@@ -368,11 +367,11 @@ module lsq_ref
     int          cred_store_now;
     int          squashed_now;
     int          sta_now_all;
-    int          sta_now_kept;
     int          new_store_q [$];
     int          new_store_id [$];
     logic [143:0] group;
     int          binds;
+    logic [7:0]  ret_store_prev;
 
     free_early = SQN - sq_used;
     free_late = free_early - squashed_1 - squashed_2;
@@ -412,6 +411,7 @@ module lsq_ref
       ret_load_reg = ret_load_i;
       if (older(ret_store_i, ret_store_reg))
         model_error($sformatf("ret_store_i moved backwards from %h to %h", ret_store_reg, ret_store_i));
+      ret_store_prev = ret_store_reg;
       ret_store_reg = ret_store_i;
     end
 
@@ -424,9 +424,10 @@ module lsq_ref
     if (sq_used > SQN)
       model_error($sformatf("store queue holds %0d stores, more than its %0d entries", sq_used, SQN));
 
-    // Drain
+    // Drain transfer
     if (drn_x) begin
-      if (st_live[drain_ptr]) begin
+      if (st_live[drain_ptr] && pick_cyc.size() > 0) begin
+        void'(pick_cyc.pop_front());
         cnt[4]++;
         log_error(st_err[drain_ptr], drain_ptr);
         st_live[drain_ptr] = 0;
@@ -436,6 +437,14 @@ module lsq_ref
       end else begin
         model_error($sformatf("drain with store %h not in the queue", drain_ptr));
       end
+    end
+
+    // Drain pick: the next store, committed by the pointer of the last edge,
+    // with data three edges old and room behind the transfer
+    if (pick_cyc.size() < DRAIN_DEPTH && st_live[pick_ptr] && st_has_data[pick_ptr]
+        && st_data_edge[pick_ptr] <= cyc - 3 && older(pick_ptr, ret_store_prev)) begin
+      pick_cyc.push_back(cyc);
+      pick_ptr++;
     end
 
     // Flush
@@ -506,7 +515,6 @@ module lsq_ref
 
     // Store addresses
     sta_now_all = 0;
-    sta_now_kept = 0;
     for (int q = 0; q < 2; q++) begin
       if (sta_x[q]) begin
         logic [7:0] id;
@@ -528,7 +536,6 @@ module lsq_ref
           bind_pending.push_back(id);
           new_store_q.push_back(q);
           new_store_id.push_back(id);
-          sta_now_kept++;
         end
       end
     end
@@ -724,15 +731,16 @@ module lsq_ref
       end
     end
 
-    // Store address ready for the next cycle. Entries squashed by a flush may
-    // count as free from the transfer edge or two cycles later, so ready is
-    // left unjudged in the cycles where the two counts disagree.
+    // Store address ready for the next cycle. B and A count every store
+    // accepted, discarded or not. Entries squashed by a flush may count as
+    // free from the transfer edge or two cycles later, so ready is left
+    // unjudged in the cycles where the two counts disagree.
     for (int q = 0; q < 2; q++) begin
       int  room_opt;
       int  room_pes;
       bit  ready_opt;
       bit  ready_pes;
-      room_opt = free_early - sta_prev_kept - sta_now_kept;
+      room_opt = free_early - sta_prev_all - sta_now_all;
       room_pes = free_late - sta_prev_all - sta_now_all;
       ready_opt = room_opt >= 3 || (room_opt >= 1 && held[q]);
       ready_pes = room_pes >= 3 || (room_pes >= 1 && held[q]);
@@ -742,13 +750,6 @@ module lsq_ref
     squashed_2 = squashed_1;
     squashed_1 = squashed_now;
     sta_prev_all = sta_now_all;
-    sta_prev_kept = sta_now_kept;
-
-    // Drain progress
-    if (drn_x || !drain_ready_now())
-      drain_wait = 0;
-    else if (drn_ready_i)
-      drain_wait++;
 
     // Outputs two cycles after their event
     disp_out_next = disp_next;
@@ -758,12 +759,6 @@ module lsq_ref
     cred_load_next = cred_load_now;
     cred_store_next = cred_store_now;
   endtask
-
-  function automatic bit drain_ready_now();
-    logic [7:0] h;
-    h = drain_ptr;
-    return st_live[h] && st_addr_edge[h] <= cyc - 1 && older(h, ret_store_reg) && st_has_data[h];
-  endfunction
 
   // ==========================================================================
   // Outputs for the next cycle
@@ -806,14 +801,13 @@ module lsq_ref
     exp_disp_id <= hold ? 144'b0 : disp_out_next;
     exp_cred_load <= hold ? 8'd0 : 8'(cred_load_out);
     exp_cred_store <= hold ? 8'd0 : 8'(cred_store_out);
-    exp_drn_allowed <= !hold && drain_ready_now();
-    exp_drn_overdue <= !hold && drain_wait > DRAIN_LIMIT;
+    exp_drn_valid <= !hold && pick_cyc.size() > 0 && pick_cyc[0] + 3 <= cyc + 1;
     exp_drn_payload <= {st_addr[h], st_mask[h], read_word(h)};
     exp_counters <= counters;
     exp_errlog_known <= errlog_known;
     exp_errlog <= {errlog_valid, errlog_double, 22'b0, errlog_id};
     exp_inject <= inject_reg;
-    model_idle <= !hold && sq_used == 0 && bind_pending.size() == 0 && !fl_valid
+    model_idle <= !hold && sq_used == 0 && pick_cyc.size() == 0 && bind_pending.size() == 0 && !fl_valid
                   && vq_edge.size() == 0 && fq_count[0] == 0
                   && fq_count[1] == 0 && fq_count[2] == 0;
     arm_pending <= arm_kind != 0;

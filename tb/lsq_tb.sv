@@ -146,8 +146,7 @@ module lsq_tb;
   logic [143:0] exp_disp_id;
   logic [7:0]   exp_cred_load;
   logic [7:0]   exp_cred_store;
-  logic         exp_drn_allowed;
-  logic         exp_drn_overdue;
+  logic         exp_drn_valid;
   logic [115:0] exp_drn_payload;
   logic [255:0] exp_counters;
   logic         exp_errlog_known;
@@ -203,8 +202,7 @@ module lsq_tb;
     .exp_disp_id       (exp_disp_id),
     .exp_cred_load     (exp_cred_load),
     .exp_cred_store    (exp_cred_store),
-    .exp_drn_allowed   (exp_drn_allowed),
-    .exp_drn_overdue   (exp_drn_overdue),
+    .exp_drn_valid     (exp_drn_valid),
     .exp_drn_payload   (exp_drn_payload),
     .exp_counters      (exp_counters),
     .exp_errlog_known  (exp_errlog_known),
@@ -401,6 +399,19 @@ module lsq_tb;
   int  slot_next;
   bit  core_up;
 
+  // Upper address bits from a few well-spread bases, chosen by the low bits.
+  // An address whose upper bits are already set is kept, so the mapping can
+  // be applied twice.
+  logic [19:0] high_base [8];
+
+  function automatic logic [43:0] spread(input logic [43:0] addr);
+    logic [2:0] pick;
+    if (addr[43:24] != 0)
+      return addr;
+    pick = addr[2:0] ^ addr[5:3] ^ addr[8:6] ^ addr[11:9] ^ addr[14:12] ^ addr[17:15] ^ addr[20:18];
+    return {high_base[pick], addr[23:0]};
+  endfunction
+
   function automatic int new_op(input bit store, input logic [43:0] addr,
                                 input logic [7:0] mask, input logic [63:0] data);
     int i;
@@ -412,7 +423,7 @@ module lsq_tb;
     nops++;
     ops[i] = '{default: 0};
     ops[i].store = store;
-    ops[i].addr = addr;
+    ops[i].addr = spread(addr);
     ops[i].mask = mask;
     ops[i].data = data;
     ops[i].port = -1;
@@ -780,7 +791,8 @@ module lsq_tb;
     int stores;
     int head;
 
-    disp_slot = 0;
+    // Empty slots carry noise with their valid bit low
+    disp_slot = {rnd(), rnd(), rnd()} & ~80'h00001_00001_00001_00001;
     if (prog.size() == 0)
       return;
     head = prog[0];
@@ -885,6 +897,7 @@ module lsq_tb;
     int cur;
     int pick;
     ld_valid[p] = 0;
+    ld_payload[68 * p +: 68] = {rnd(), rnd(), rnd()};
     cur = lp_cur[p];
     pick = pick_load(p);
     if (lp_refused[p] && cur >= 0) begin
@@ -909,6 +922,7 @@ module lsq_tb;
     int cur;
     int pick;
     sta_valid[q] = 0;
+    sta_payload[60 * q +: 60] = {rnd(), rnd()};
     cur = sp_cur[q];
     pick = pick_store(q);
     if (sp_refused[q] && cur >= 0) begin
@@ -932,6 +946,7 @@ module lsq_tb;
     int cur;
     int pick;
     std_valid[q] = 0;
+    std_payload[72 * q +: 72] = {rnd(), rnd(), rnd()};
     cur = dp_cur[q];
     pick = pick_data(q);
     if (dp_refused[q] && cur >= 0) begin
@@ -1198,7 +1213,6 @@ module lsq_tb;
   int           hold_wait;
   bit           drn_waiting;
   logic [115:0] drn_last;
-  bit           overdue_reported;
 
   function automatic logic [3:0] disp_valid_bits();
     return {disp_id[108], disp_id[72], disp_id[36], disp_id[0]};
@@ -1278,26 +1292,11 @@ module lsq_tb;
     if (cred_store != exp_cred_store)
       mismatch("cred_store_o", exp_cred_store, cred_store);
 
-    // Drain: order and payload, data compared under the mask
-    if (drn_valid) begin
-      if (!exp_drn_allowed) begin
-        mismatch("drn_valid_o without a committed store with data", 0, 1);
-      end else begin
-        logic [63:0] dmask;
-        for (int b = 0; b < 8; b++)
-          dmask[8 * b +: 8] = {8{exp_drn_payload[64 + b]}};
-        if (drn_payload[115:64] != exp_drn_payload[115:64]
-            || ((drn_payload[63:0] ^ exp_drn_payload[63:0]) & dmask) != 0)
-          mismatch("drn_payload_o", exp_drn_payload, drn_payload);
-      end
-    end
-    if (exp_drn_overdue && !drn_valid) begin
-      if (!overdue_reported)
-        mismatch("drn_valid_o for a committed store with data", 1, 0);
-      overdue_reported = 1;
-    end else begin
-      overdue_reported = 0;
-    end
+    // Drain: exact cycle and every payload bit
+    if (drn_valid != exp_drn_valid)
+      mismatch("drn_valid_o", exp_drn_valid, drn_valid);
+    else if (drn_valid && drn_payload != exp_drn_payload)
+      mismatch("drn_payload_o", exp_drn_payload, drn_payload);
     if (drn_waiting && (!drn_valid || drn_payload != drn_last))
       mismatch("drn_payload_o held while drn_ready_i is low", drn_last, drn_payload);
     drn_waiting = drn_valid && !drn_ready;
@@ -1696,6 +1695,44 @@ module lsq_tb;
   // Run wrap: ID wraparound through full windows
   // ==========================================================================
 
+  // Case A4: every LQ entry is filled once, the oldest load last, then the
+  // load IDs go round once more with few entries in use, and each reissued
+  // ID is presented while the entry that last held it stays free
+  task automatic wrap_reissue();
+    int first;
+    int ld [LQ_ENTRIES];
+    int t;
+    k_gen = 0;
+    first = nops;
+    for (int k = 0; k < LQ_ENTRIES; k++) begin
+      ld[k] = add_load(fresh_addr(), 8'hFF, k % 3);
+      ops[ld[k]].hold = 1;
+    end
+    wait_ids(first, nops - 1, 100);
+    k_hold_loads = 1;
+    for (int k = 1; k < LQ_ENTRIES; k++)
+      ops[ld[k]].hold = 0;
+    for (t = 0; t < 100 && model_lq_used != LQ_ENTRIES - 1; t++)
+      step(1);
+    ops[ld[0]].hold = 0;
+    step(12);
+    if (model_lq_used != LQ_ENTRIES)
+      scenario_fail($sformatf("A4: %0d LQ entries filled", model_lq_used));
+    k_hold_loads = 0;
+    wait_settled(first, nops - 1, 400);
+    first = nops;
+    for (int k = 0; k < 256 + 2 * LQ_ENTRIES; k++) begin
+      logic [43:0] addr;
+      addr = fresh_addr();
+      if (k % 4 == 0)
+        void'(add_store(addr, 8'h0F, {rnd(), rnd()}, k % 2));
+      void'(add_load(addr, 8'hFF, k % 3));
+    end
+    k_disp_max = 2;
+    wait_settled(first, nops - 1, 3000);
+    k_disp_max = 4;
+  endtask
+
   task automatic test_wrap();
     int loads0;
     int stores0;
@@ -1718,6 +1755,7 @@ module lsq_tb;
       step(190);
     end
     quiesce(4000);
+    wrap_reissue();
     if (window_full_load - loads0 < 3 || window_full_store - stores0 < 3)
       scenario_fail($sformatf("windows full %0d times for loads, %0d for stores",
                               window_full_load - loads0, window_full_store - stores0));
@@ -1762,6 +1800,66 @@ module lsq_tb;
     k_withdraw_pct = 0;
   endtask
 
+  // Exactly three entries free and the oldest store not yet presented, then
+  // the sequences of R1 (0), S1 (1) and the legal form of S3 (2)
+  task automatic sq_three_free_case(input int kind);
+    int s0;
+    int s1;
+    int s2;
+    int s3;
+    int first;
+    int t;
+    int c;
+    first = nops;
+    s0 = add_store(fresh_addr(), 8'hFF, {rnd(), rnd()}, 0);
+    ops[s0].hold = 1;
+    ops[s0].move_on_refusal = (kind == 2);
+    for (int k = 0; k < SQ_ENTRIES - 3; k++)
+      void'(add_store(fresh_addr(), 8'hFF, {rnd(), rnd()}, 1));
+    s1 = add_store(fresh_addr(), 8'h03, {rnd(), rnd()}, 0);
+    s2 = add_store(fresh_addr(), 8'h03, {rnd(), rnd()}, kind == 0 ? 1 : 0);
+    s3 = add_store(fresh_addr(), 8'h03, {rnd(), rnd()}, 0);
+    ops[s1].hold = 1;
+    ops[s2].hold = 1;
+    ops[s3].hold = 1;
+    wait_ids(first, nops - 1, 100);
+    for (t = 0; t < 100 && model_sq_used != SQ_ENTRIES - 3; t++)
+      step(1);
+    step(3);
+    if (model_sq_used != SQ_ENTRIES - 3)
+      scenario_fail($sformatf("%0d stores bound before the three-free sequence", model_sq_used));
+    c = cyc + 1;
+    ops[s1].addr_at = c;
+    ops[s1].hold = 0;
+    if (kind == 0) begin
+      ops[s2].addr_at = c + 2;
+      ops[s3].addr_at = c + 2;
+      ops[s2].hold = 0;
+      ops[s3].hold = 0;
+    end else begin
+      ops[s0].addr_at = c + 1;
+      ops[s0].hold = 0;
+      ops[s2].addr_at = c + 3;
+      ops[s2].hold = 0;
+    end
+    step(6);
+    if (ops[s1].addr_edge != c)
+      scenario_fail("three-free sequence: first store not accepted");
+    case (kind)
+      0: if (ops[s2].addr_acc || ops[s3].addr_acc)
+           scenario_fail("R1: a store took an entry kept for the oldest");
+      1: if (ops[s0].addr_edge != c + 2)
+           scenario_fail($sformatf("S1: oldest store accepted at %0d, expected %0d", ops[s0].addr_edge, c + 2));
+      default:
+        if (ops[s0].addr_edge != c + 3 || ops[s0].port != 1 || (ops[s2].addr_acc && ops[s2].addr_edge <= c + 3))
+          scenario_fail($sformatf("S3: oldest store accepted at %0d on port %0d", ops[s0].addr_edge, ops[s0].port));
+    endcase
+    ops[s0].hold = 0;
+    ops[s2].hold = 0;
+    ops[s3].hold = 0;
+    wait_settled(first, nops - 1, 800);
+  endtask
+
   task automatic test_pools();
     int          l0;
     int          first;
@@ -1792,10 +1890,19 @@ module lsq_tb;
     if (ops[l0].entry_replays != 0)
       scenario_fail("oldest load did not take the reserved entry");
 
-    // Store pool: bursts into a full queue, the oldest store presented last
+    // Store pool: the counterexamples, then bursts into a full queue with the
+    // oldest store presented last. Store IDs pass 128 on the way, so the
+    // oldest store is also seen with its wrap bit set.
+    sq_three_free_case(0);
+    sq_three_free_case(1);
+    sq_three_free_case(2);
     sq_pool_case(0, 0, 1);
     sq_pool_case(1, 0, 0);
     sq_pool_case(0, 25, 0);
+    sq_three_free_case(1);
+    sq_three_free_case(2);
+    sq_three_free_case(0);
+    sq_pool_case(0, 0, 1);
 
     quiesce(2000);
   endtask
@@ -1839,6 +1946,75 @@ module lsq_tb;
       else if (k > 0 && (ops[l].squashed || ops[l].result[71:64] != 8'h3C || (k == 1) != (ops[l].replays > 0)))
         scenario_fail($sformatf("load at offset %0d: %0d replays, forwarded %h", k, ops[l].replays, ops[l].result[71:64]));
       step(4);
+    end
+
+    // A load forwarding from a younger store meets the address of an older
+    // store at offsets -2 to 0, with held loads in front so that it binds a
+    // different LQ entry each time
+    for (int fill = 0; fill < LQ_ENTRIES - 2; fill++) begin
+      int          so;
+      int          sy;
+      int          l;
+      int          first;
+      int          t0;
+      int          k;
+      logic [43:0] addr;
+      quiesce(500);
+      first = nops;
+      k = -(fill % 3);
+      k_hold_loads = 1;
+      for (int f = 0; f < fill; f++)
+        void'(add_load(fresh_addr(), 8'hFF, f % 3));
+      addr = fresh_addr();
+      so = add_store(addr, 8'h0F << (4 * (fill % 2)), {rnd(), rnd()}, 0);
+      sy = add_store(addr, 8'hFF, {rnd(), rnd()}, 1);
+      l = add_load(addr, 8'hFF, fill % 3);
+      ops[so].hold = 1;
+      ops[l].hold = 1;
+      ops[sy].data_delay = 0;
+      wait_ids(first, nops - 1, 60);
+      for (int t = 0; t < 60 && !(ops[sy].data_acc && model_lq_used == fill); t++)
+        step(1);
+      step(3);
+      t0 = cyc + 2;
+      ops[so].addr_at = t0;
+      ops[l].addr_at = t0 + k;
+      ops[so].hold = 0;
+      ops[l].hold = 0;
+      step(12);
+      k_hold_loads = 0;
+      wait_settled(first, nops - 1, 400);
+      if (ops[l].first_acc - ops[so].addr_edge != k)
+        scenario_fail($sformatf("load at offset %0d accepted at offset %0d", k, ops[l].first_acc - ops[so].addr_edge));
+      else if ((k == 0) != ops[l].squashed)
+        scenario_fail($sformatf("load at offset %0d behind a younger source: flushed %0d", k, ops[l].squashed));
+    end
+
+    // Store data accepted one edge before to two edges after its load. The
+    // load that replays for data one edge after it must leave the macro
+    // unread, since that data is written on its read edge.
+    for (int k = -1; k <= 2; k++) begin
+      int s;
+      int l;
+      int t0;
+      s = add_store(fresh_addr(), 8'hFF, {rnd(), rnd()}, k & 1);
+      l = add_load(ops[s].addr, 8'hFF, (k + 1) % 3);
+      ops[s].data_hold = 1;
+      ops[l].hold = 1;
+      k_hold_stores = 1;
+      wait_ids(s, l, 60);
+      for (int t = 0; t < 60 && !ops[s].addr_acc; t++)
+        step(1);
+      t0 = cyc + 3;
+      ops[l].addr_at = t0;
+      ops[l].hold = 0;
+      ops[s].data_at = t0 + k;
+      ops[s].data_hold = 0;
+      step(10);
+      k_hold_stores = 0;
+      wait_settled(s, l, 300);
+      if (ops[s].data_edge - ops[l].first_acc != k || (k >= 0) != (ops[l].replays > 0))
+        scenario_fail($sformatf("data at offset %0d from its load: %0d replays", k, ops[l].replays));
     end
 
     // Every order of loads, stores and empty slots in one group
@@ -1995,6 +2171,37 @@ module lsq_tb;
     step(3);
   endtask
 
+  // Case R4: the younger partial store's address comes first, the older
+  // store's a cycle later with its data long after the load
+  task automatic overlap_r4();
+    int          s0;
+    int          s1;
+    int          l;
+    int          t0;
+    logic [43:0] addr;
+    addr = fresh_addr();
+    s0 = add_store(addr, 8'h03, {rnd(), rnd()}, 0);
+    s1 = add_store(addr, 8'h01, {rnd(), rnd()}, 1);
+    l = add_load(addr, 8'h03, 0);
+    ops[s0].hold = 1;
+    ops[s1].hold = 1;
+    ops[l].hold = 1;
+    wait_ids(s0, l, 60);
+    t0 = cyc + 2;
+    ops[s1].addr_at = t0;
+    ops[s0].addr_at = t0 + 1;
+    ops[s1].data_delay = 0;
+    ops[s0].data_delay = 6;
+    ops[l].addr_at = t0 + 2;
+    ops[s0].hold = 0;
+    ops[s1].hold = 0;
+    ops[l].hold = 0;
+    wait_settled(s0, l, 300);
+    // The load replays until both stores drain, then reads the cache
+    if (ops[l].replays == 0 || ops[l].entry_replays != 0 || ops[l].squashed)
+      scenario_fail($sformatf("R4: %0d replays, squashed %0d", ops[l].replays, ops[l].squashed));
+  endtask
+
   task automatic test_overlap();
     defaults();
     overlap_case("one store, part of the load",  8'h0F, 8'h00, 8'h00, -1, 8'hFF, 8'h00, EXP_FORWARD, 8'h0F);
@@ -2018,6 +2225,7 @@ module lsq_tb;
     overlap_case("late store outside the load",  8'h0F, 8'hF0, 8'h03, 1, 8'h03, 8'h00, EXP_KEEP, 8'h03);
     overlap_case("late store over cache and forward", 8'h3C, 8'h00, 8'h0F, 0, 8'hFF, 8'h00, EXP_FLUSH, 8'h00);
     overlap_case("late store over forwarded bytes only", 8'h3C, 8'h00, 8'h0F, 0, 8'h0F, 8'h00, EXP_KEEP, 8'h0F);
+    overlap_r4();
     quiesce(1000);
   endtask
 
@@ -2055,6 +2263,48 @@ module lsq_tb;
     wait_settled(s, l2, 200);
     if (ops[l2].result[71:64] != 8'h00)
       scenario_fail("load after the drain forwarded from the drained store");
+
+    // Case A1: the older of two stores that cover a load drains with the load
+    // accepted zero to two edges before, and behind zero to 14 held stores
+    for (int v = 0; v < 9; v++) begin
+      int sa;
+      int sb;
+      int first;
+      int t0;
+      int d;
+      d = v % 3;
+      addr = fresh_addr();
+      first = nops;
+      k_force_drn_ready = 0;
+      sa = add_store(addr, 8'hFF, {rnd(), rnd()}, 0);
+      sb = add_store(addr, 8'hFF, {rnd(), rnd()}, 1);
+      for (int k = 0; k < 7 * (v / 3); k++) begin
+        int i;
+        i = add_store(fresh_addr(), 8'hFF, {rnd(), rnd()}, k % 2);
+        ops[i].data_hold = 1;
+      end
+      l = add_load(addr, 8'hFF, v % 3);
+      ops[l].hold = 1;
+      wait_ids(first, nops - 1, 100);
+      for (t = 0; t < 100 && !(drn_valid && ops[sb].retired); t++)
+        step(1);
+      t0 = cyc + 3;
+      ops[l].addr_at = t0 - d;
+      ops[l].hold = 0;
+      k_drn_open_at = t0;
+      d0 = drains_seen;
+      step(4);
+      k_drn_open_at = -1;
+      if (drains_seen != d0 + 1 || ops[l].first_acc != t0 - d)
+        scenario_fail($sformatf("A1: drain and load not at edges %0d and %0d", t0, t0 - d));
+      step(8);
+      k_force_drn_ready = -1;
+      for (int i = first; i < nops; i++)
+        ops[i].data_hold = 0;
+      wait_settled(first, nops - 1, 600);
+      if (ops[l].squashed || ops[l].result[71:64] != 8'hFF || ops[l].result[63:0] != ops[sb].data)
+        scenario_fail($sformatf("A1: load across the drain of the older store returned %h", ops[l].result));
+    end
 
     // Drain at edge T, a load that selected the entry at T-1, a new store at T
     for (int v = 0; v < 4; v++) begin
@@ -2112,6 +2362,72 @@ module lsq_tb;
   always @(posedge core_clk)
     if (flush_valid && flush_ready)
       last_flush <= flush_payload;
+
+  // Loads fill every LQ entry, presented in the entry order 31 + stride * k
+  // for the load k places younger than the oldest, and take every byte from
+  // the cache. Older stores then find them one at a time, youngest load
+  // first, while the flush waits, so every store ranks a new offender
+  // against the waiting one. The byte that each store writes moves with the
+  // entry from round to round.
+  task automatic flush_age_walk(input int stride, input int round);
+    int ld [LQ_ENTRIES];
+    int st [$];
+    int first;
+    int t;
+    int t0;
+    logic [43:0] addrs [LQ_ENTRIES];
+    first = nops;
+    k_hold_loads = 1;
+    for (int j = 0; j < LQ_ENTRIES; j++) begin
+      int entry;
+      int k;
+      k = LQ_ENTRIES - 1 - j;
+      entry = (LQ_ENTRIES - 1 + stride * k) % LQ_ENTRIES;
+      addrs[k] = fresh_addr();
+      st.push_back(add_store(addrs[k], 8'h01 << ((entry + round) % 8), {rnd(), rnd()}, j % 2));
+      ops[st[j]].hold = 1;
+      ops[st[j]].data_delay = 0;
+    end
+    for (int k = 0; k < LQ_ENTRIES; k++) begin
+      ld[k] = add_load(addrs[k], 8'hFF, 0);
+      ops[ld[k]].hold = 1;
+    end
+    wait_ids(first, nops - 1, 100);
+    t0 = cyc + 2;
+    for (int k = 0; k < LQ_ENTRIES; k++) begin
+      int entry;
+      entry = (LQ_ENTRIES - 1 + stride * k) % LQ_ENTRIES;
+      ops[ld[k]].port = entry % 3;
+      ops[ld[k]].addr_at = t0 + entry / 3;
+      ops[ld[k]].hold = 0;
+    end
+    for (t = 0; t < 200; t++) begin
+      bit all;
+      all = 1;
+      for (int k = 0; k < LQ_ENTRIES; k++)
+        if (!ops[ld[k]].done)
+          all = 0;
+      if (all)
+        break;
+      step(1);
+    end
+    if (t == 200)
+      scenario_fail($sformatf("age walk %0d: loads did not all complete", round));
+    if (model_lq_used != LQ_ENTRIES)
+      scenario_fail($sformatf("age walk %0d: %0d LQ entries in use", round, model_lq_used));
+    k_force_flush_ready = 0;
+    t0 = cyc + 2;
+    foreach (st[j]) begin
+      ops[st[j]].addr_at = t0 + j;
+      ops[st[j]].hold = 0;
+    end
+    step(LQ_ENTRIES + 8);
+    if (!flush_valid || flush_payload[7:0] != ops[ld[0]].id)
+      scenario_fail($sformatf("age walk %0d: flush %h names no oldest load", round, flush_payload));
+    k_force_flush_ready = -1;
+    k_hold_loads = 0;
+    wait_settled(first, nops - 1, 600);
+  endtask
 
   task automatic test_flush();
     int          sa;
@@ -2259,6 +2575,67 @@ module lsq_tb;
       k_flush_open_at = -1;
       k_disp_in_flush_pct = 50;
       wait_settled(f0, nops - 1, 300);
+    end
+
+    // Case S5: a store address after its younger load's result, and the load
+    // kept from retiring until the flush
+    begin
+      int s;
+      int l;
+      a1 = fresh_addr();
+      first = nops;
+      s = add_store(a1, 8'h03, {rnd(), rnd()}, 0);
+      l = add_load(a1, 8'h03, 0);
+      ops[s].hold = 1;
+      ops[s].data_delay = 0;
+      wait_ids(first, nops - 1, 60);
+      for (t = 0; t < 60 && !ops[l].done; t++)
+        step(1);
+      ops[s].hold = 0;
+      wait_settled(first, nops - 1, 300);
+      if (!ops[l].squashed || last_flush[7:0] != ops[l].id)
+        scenario_fail("S5: load not flushed by its older store");
+    end
+
+    // Case S4: a store dispatched one cycle before the flush transfer
+    begin
+      int s;
+      int l;
+      int s1;
+      a1 = fresh_addr();
+      first = nops;
+      s = add_store(a1, 8'h03, {rnd(), rnd()}, 0);
+      l = add_load(a1, 8'h03, 0);
+      ops[s].hold = 1;
+      ops[l].hold = 1;
+      wait_ids(first, nops - 1, 60);
+      k_force_flush_ready = 0;
+      ops[s].addr_at = cyc + 2;
+      ops[l].addr_at = cyc + 2;
+      ops[s].hold = 0;
+      ops[l].hold = 0;
+      for (t = 0; t < 20 && !flush_valid; t++)
+        step(1);
+      s1 = add_store(fresh_addr(), 8'h03, {rnd(), rnd()}, 0);
+      f0 = cyc + 2;
+      ops[s1].disp_at = f0 - 1;
+      k_flush_open_at = f0;
+      step(4);
+      k_force_flush_ready = -1;
+      k_flush_open_at = -1;
+      if (!ops[l].squashed || !ops[s1].squashed || ops[s1].disp_cycle != f0 - 1)
+        scenario_fail("S4: load or the store dispatched before the transfer not squashed");
+      wait_settled(first, nops - 1, 300);
+    end
+
+    // Offenders ranked across every LQ entry
+    begin
+      int strides [8];
+      strides = '{31, 27, 1, 5, 13, 21, 9, 17};
+      for (int r = 0; r < 8; r++) begin
+        quiesce(1000);
+        flush_age_walk(strides[r], r);
+      end
     end
 
     // A store retires only after its data and four cycles after its address
@@ -2561,6 +2938,12 @@ module lsq_tb;
     rng = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (rng == 0)
       rng = 1;
+    // Complementary pairs, so every upper address bit is set in half of them
+    for (int k = 0; k < 4; k++) begin
+      high_base[k] = 20'(rnd()) | 20'h00010;
+      high_base[k] = (high_base[k] == 20'hFFFFF) ? 20'h5A5A5 : high_base[k];
+      high_base[k + 4] = ~high_base[k];
+    end
 
     core_clk = 0;
     apb_clk = 0;
@@ -2593,7 +2976,6 @@ module lsq_tb;
     hold_wait = 0;
     drn_waiting = 0;
     drn_last = 0;
-    overdue_reported = 0;
     syndrome_single = 0;
     syndrome_double = 0;
     syndrome_single_known = 0;
