@@ -82,6 +82,7 @@ module lsq
   // Resets
   // ==========================================================================
 
+  logic rst_sync_n;
   logic rst_n;
   logic apb_rst_n;
   logic out_enable;
@@ -90,8 +91,16 @@ module lsq
     .clk_i       (core_clk_i),
     .rst_ni      (core_rst_ni),
     .test_mode_i (test_mode_i),
-    .rst_no      (rst_n)
+    .rst_no      (rst_sync_n)
   );
+
+  // The synchronized reset is registered once more before it fans out to
+  // every flop. The ready and credit registers load their first values from
+  // the synchronizer in the last cycle of that reset, so their outputs never
+  // wait on the large reset net.
+  always_ff @(posedge core_clk_i) begin
+    rst_n <= rst_sync_n;
+  end
 
   lsq_reset_sync u_apb_reset (
     .clk_i       (apb_clk_i),
@@ -101,7 +110,7 @@ module lsq
   );
 
   // Valid and ready outputs drop with the reset pin, before the edge.
-  assign out_enable = core_rst_ni & rst_n;
+  assign out_enable = core_rst_ni;
 
   assign scan_out_o = '0;
 
@@ -196,6 +205,7 @@ module lsq
   lsq_alloc u_alloc (
     .clk_i            (core_clk_i),
     .rst_ni           (rst_n),
+    .rst_sync_ni      (rst_sync_n),
     .scan_en_i        (scan_en_i),
     .disp_slot_i      (disp_slot_i),
     .ret_load_i       (ret_load_i),
@@ -219,9 +229,10 @@ module lsq
   logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]  ld_hit_entry;
   logic [LOAD_PORTS-1:0]                  ld_discard;
   logic [LQ_ENTRIES-1:0]                  lq_valid;
+  logic [LQ_ENTRIES-1:0]                  lq_freeing;
   logic [LOAD_PORTS-1:0]                  ld_bound;
   logic [LOAD_PORTS-1:0]                  ld_new;
-  logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]  ld_entry;
+  logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]  ld_bind;
   logic [LOAD_PORTS-1:0][LQ_INDEX_W-1:0]  ld_index;
   logic [LOAD_PORTS-1:0]                  result_performed;
   logic [LOAD_PORTS-1:0][MASK_W-1:0]      result_forwarded;
@@ -247,9 +258,10 @@ module lsq
     .ld_hit_entry_o     (ld_hit_entry),
     .ld_discard_o       (ld_discard),
     .valid_o            (lq_valid),
+    .freeing_o          (lq_freeing),
     .ld_bound_i         (ld_bound),
     .ld_new_i           (ld_new),
-    .ld_entry_i         (ld_entry),
+    .ld_bind_i          (ld_bind),
     .ld_index_i         (ld_index),
     .result_performed_i (result_performed),
     .result_forwarded_i (result_forwarded),
@@ -271,6 +283,7 @@ module lsq
   lsq_bind u_bind (
     .clk_i          (core_clk_i),
     .rst_ni         (rst_n),
+    .rst_sync_ni    (rst_sync_n),
     .ld_accepted_i  (ld_accepted),
     .ld_id_i        (ld_id),
     .ld_discard_i   (ld_discard),
@@ -278,9 +291,10 @@ module lsq
     .ld_hit_entry_i (ld_hit_entry),
     .ret_load_i     (ret_load_q),
     .lq_valid_i     (lq_valid),
+    .lq_freeing_i   (lq_freeing),
     .ld_bound_o     (ld_bound),
     .ld_new_o       (ld_new),
-    .ld_entry_o     (ld_entry),
+    .ld_bind_o      (ld_bind),
     .ld_index_o     (ld_index),
     .st_accepted_i  (sta_accepted),
     .st_discard_i   (st_discard),
@@ -320,6 +334,7 @@ module lsq
     .clk_i              (core_clk_i),
     .rst_ni             (rst_n),
     .scan_en_i          (scan_en_i),
+    .st_accepted0_i     (sta_accepted[0]),
     .st_bind_i          (st_bind),
     .st_entry_i         (st_entry),
     .st_addr_i          (st_addr),
@@ -403,6 +418,7 @@ module lsq
     lsq_fwd u_fwd (
       .clk_i                 (core_clk_i),
       .rst_ni                (rst_n),
+      .rst_sync_ni           (rst_sync_n),
       .scan_en_i             (scan_en_i),
       .ld_valid_i            (ld_valid[p]),
       .ld_ready_o            (ld_ready[p]),
@@ -570,13 +586,23 @@ module lsq
   // Outputs
   // ==========================================================================
 
+  logic std_ready_q;
+
+  always_ff @(posedge core_clk_i) begin
+    if (!rst_n) begin
+      std_ready_q <= rst_sync_n;
+    end else begin
+      std_ready_q <= 1'b1;
+    end
+  end
+
   assign ld0_ready_o  = ld_ready[0] & out_enable;
   assign ld1_ready_o  = ld_ready[1] & out_enable;
   assign ld2_ready_o  = ld_ready[2] & out_enable;
   assign sta0_ready_o = sta_ready[0] & out_enable;
   assign sta1_ready_o = sta_ready[1] & out_enable;
-  assign std0_ready_o = out_enable;
-  assign std1_ready_o = out_enable;
+  assign std0_ready_o = std_ready_q & out_enable;
+  assign std1_ready_o = std_ready_q & out_enable;
 
   assign fwd0_valid_o   = fwd_valid[0] & out_enable;
   assign fwd1_valid_o   = fwd_valid[1] & out_enable;

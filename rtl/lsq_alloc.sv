@@ -8,6 +8,7 @@ module lsq_alloc
 (
   input  logic                             clk_i,
   input  logic                             rst_ni,
+  input  logic                             rst_sync_ni,
   input  logic                             scan_en_i,
 
   input  logic [DISP_SLOTS*SLOT_W-1:0]     disp_slot_i,
@@ -182,12 +183,11 @@ module lsq_alloc
   assign squashed_loads  = flush_done_i ? load_tail_q - flush_id_i : '0;
   assign squashed_stores = flush_done_i ? store_tail_q - flush_boundary_i : '0;
 
-  // Both counters leave reset at a full window, so the first cycle after
-  // reset returns 128 of each kind.
+  // A full window of each kind is returned in the first cycle after reset.
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
-      cred_load_q  <= CREDIT_W'(WINDOW);
-      cred_store_q <= CREDIT_W'(WINDOW);
+      cred_load_q  <= rst_sync_ni ? CREDIT_W'(WINDOW) : '0;
+      cred_store_q <= rst_sync_ni ? CREDIT_W'(WINDOW) : '0;
     end else begin
       cred_load_q  <= retired_loads + squashed_loads;
       cred_store_q <= squashed_stores + CREDIT_W'(drain_done_i);

@@ -8,6 +8,7 @@ module lsq_bind
 (
   input  logic                                      clk_i,
   input  logic                                      rst_ni,
+  input  logic                                      rst_sync_ni,
 
   // Loads in cycle 1
   input  logic [LOAD_PORTS-1:0]                     ld_accepted_i,
@@ -17,9 +18,10 @@ module lsq_bind
   input  logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]     ld_hit_entry_i,
   input  logic [ID_W-1:0]                           ret_load_i,
   input  logic [LQ_ENTRIES-1:0]                     lq_valid_i,
+  input  logic [LQ_ENTRIES-1:0]                     lq_freeing_i,
   output logic [LOAD_PORTS-1:0]                     ld_bound_o,
   output logic [LOAD_PORTS-1:0]                     ld_new_o,
-  output logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]     ld_entry_o,
+  output logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]     ld_bind_o,
   output logic [LOAD_PORTS-1:0][LQ_INDEX_W-1:0]     ld_index_o,
 
   // Stores in cycle 1
@@ -42,10 +44,8 @@ module lsq_bind
 
   logic [LQ_ENTRIES-1:0]                 lq_free;
   logic [LQ_ENTRIES-1:0]                 lq_lowest;
-  logic [LQ_ENTRIES-1:0]                 lq_rest;
   logic [LQ_ENTRIES-1:0]                 lq_second;
   logic [LQ_ENTRIES-1:0]                 lq_highest;
-  logic [4:1]                            lq_has;
   logic [LQ_INDEX_W-1:0]                 lowest_index;
   logic [LQ_INDEX_W-1:0]                 second_index;
   logic [LQ_INDEX_W-1:0]                 highest_index;
@@ -60,18 +60,37 @@ module lsq_bind
 
   // Lowest, second lowest and highest free entries
   assign lq_lowest  = lq_free & ~lq_below(lq_free);
-  assign lq_rest    = lq_free & ~lq_lowest;
-  assign lq_second  = lq_rest & ~lq_below(lq_rest);
+  assign lq_second  = lq_free & lq_below(lq_lowest) & ~lq_below(lq_free & ~lq_lowest);
   assign lq_highest = lq_free & ~lq_above(lq_free);
 
-  // At least k free entries, k = 1 to 4
-  assign lq_has = lq_thermometer(lq_free);
-
-  // Indices are encoded beside the priority logic, so that only the final
-  // selection waits for the bind decision.
   assign lowest_index  = lq_encode(lq_lowest);
   assign second_index  = lq_encode(lq_second);
   assign highest_index = lq_encode(lq_highest);
+
+  // The free entries are counted a cycle ahead: those free now and those
+  // that the edge frees, less the entries that the loads take at the edge.
+  // The count only needs to reach 4 after up to 3 takes. A hit never keeps
+  // an entry that the edge frees, since a retired or squashed load is not
+  // presented again.
+  logic [7:1] free_count_q;
+  logic [1:0] taken_q;
+  logic [4:1] lq_has;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      free_count_q <= '1;
+      taken_q      <= '0;
+    end else begin
+      free_count_q <= lq_thermometer(lq_free | lq_freeing_i);
+      taken_q      <= 2'(ld_take[0]) + 2'(ld_take[1]) + 2'(ld_take[2]);
+    end
+  end
+
+  always_comb begin
+    for (int k = 1; k <= 4; k++) begin
+      lq_has[k] = free_count_q[k + int'(taken_q)];
+    end
+  end
 
   // Binding in port order. The oldest load not retired may take the last
   // free entry, every other load leaves one behind.
@@ -91,26 +110,23 @@ module lsq_bind
   end
 
   // Port 0 takes the lowest free entry and port 1 the highest. Port 2 takes
-  // whichever of the two is left, or the second lowest when both are gone.
+  // the second lowest while at least three are free, so that its choice
+  // waits on no other port. With fewer it takes whichever of the two is left.
   always_comb begin
     ld_pick[0]    = lq_lowest;
     ld_pick[1]    = lq_highest;
     pick_index[0] = lowest_index;
     pick_index[1] = highest_index;
-    case (ld_take[1:0])
-      2'b01: begin
-        ld_pick[2]    = lq_highest;
-        pick_index[2] = highest_index;
-      end
-      2'b11: begin
-        ld_pick[2]    = lq_second;
-        pick_index[2] = second_index;
-      end
-      default: begin
-        ld_pick[2]    = lq_lowest;
-        pick_index[2] = lowest_index;
-      end
-    endcase
+    if (free_count_q[3 + int'(taken_q)]) begin
+      ld_pick[2]    = lq_second;
+      pick_index[2] = second_index;
+    end else if (ld_take[0]) begin
+      ld_pick[2]    = lq_highest;
+      pick_index[2] = highest_index;
+    end else begin
+      ld_pick[2]    = lq_lowest;
+      pick_index[2] = lowest_index;
+    end
   end
 
   always_comb begin
@@ -118,7 +134,8 @@ module lsq_bind
       hit_index[p]  = lq_encode(ld_hit_entry_i[p]);
       ld_bound_o[p] = ld_accepted_i[p] & !ld_discard_i[p] & (ld_hit_i[p] | ld_take[p]);
       ld_new_o[p]   = ld_take[p];
-      ld_entry_o[p] = ld_hit_i[p] ? ld_hit_entry_i[p] : ld_pick[p];
+      ld_bind_o[p]  = ({LQ_ENTRIES{ld_accepted_i[p] & !ld_discard_i[p]}} & ld_hit_entry_i[p])
+                    | ({LQ_ENTRIES{ld_take[p]}} & ld_pick[p]);
       ld_index_o[p] = ld_hit_i[p] ? hit_index[p] : pick_index[p];
     end
   end
@@ -144,19 +161,36 @@ module lsq_bind
   logic [STORE_PORTS-1:0] ready_q;
   logic [7:1]             sq_has;
   logic [2:0]             binding;
-  logic [2:0]             accepted;
-  logic [2:0]             spare_needed;
-  logic [2:0]             oldest_needed;
+  logic [2:0]             spare_ok;
+  logic [2:0]             oldest_ok;
+  logic [STORE_PORTS-1:0] accepted;
+  logic                   spare;
+  logic                   last;
   logic [STORE_PORTS-1:0] held_oldest;
 
   // At least k free entries, k = 1 to 7, which covers the largest threshold
   assign sq_has = sq_thermometer(sq_free);
 
-  // Free entries less the stores binding now and those accepted now
-  assign binding       = 3'(st_accepted_i[0]) + 3'(st_accepted_i[1]);
-  assign accepted      = 3'(sta_valid_i[0] & ready_q[0]) + 3'(sta_valid_i[1] & ready_q[1]);
-  assign spare_needed  = 3'd3 + binding + accepted;
-  assign oldest_needed = 3'd1 + binding + accepted;
+  // Free entries less the stores binding now, for each number of stores
+  // accepted now. The port inputs only pick one of the three.
+  assign binding = 3'(st_accepted_i[0]) + 3'(st_accepted_i[1]);
+
+  always_comb begin
+    for (int a = 0; a <= 2; a++) begin
+      spare_ok[a]  = sq_has[3 + int'(binding) + a];
+      oldest_ok[a] = sq_has[1 + int'(binding) + a];
+    end
+  end
+
+  assign accepted = sta_valid_i & ready_q;
+
+  always_comb begin
+    case (accepted)
+      2'b00:   begin spare = spare_ok[0]; last = oldest_ok[0]; end
+      2'b11:   begin spare = spare_ok[2]; last = oldest_ok[2]; end
+      default: begin spare = spare_ok[1]; last = oldest_ok[1]; end
+    endcase
+  end
 
   // A refused store that is the oldest not drained may use the last entry.
   always_comb begin
@@ -168,10 +202,10 @@ module lsq_bind
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
-      ready_q <= '1;
+      ready_q <= {STORE_PORTS{rst_sync_ni}};
     end else begin
       for (int q = 0; q < STORE_PORTS; q++) begin
-        ready_q[q] <= sq_has[spare_needed] | (sq_has[oldest_needed] & held_oldest[q]);
+        ready_q[q] <= spare | (last & held_oldest[q]);
       end
     end
   end
@@ -222,24 +256,24 @@ module lsq_bind
 
   // Set bits counted in a balanced tree of thermometer codes: bit k of a
   // node is set when at least k of its inputs are set.
-  function automatic logic [4:1] lq_thermometer(input logic [LQ_ENTRIES-1:0] v);
-    logic [LQ_ENTRIES-1:0][4:0] node;
-    logic [4:0]                 merged;
+  function automatic logic [7:1] lq_thermometer(input logic [LQ_ENTRIES-1:0] v);
+    logic [LQ_ENTRIES-1:0][7:0] node;
+    logic [7:0]                 merged;
     for (int e = 0; e < LQ_ENTRIES; e++) begin
-      node[e] = {3'b000, v[e], 1'b1};
+      node[e] = {6'b000000, v[e], 1'b1};
     end
     for (int span = 1; span < LQ_ENTRIES; span = span * 2) begin
       for (int e = 0; e + span < LQ_ENTRIES; e = e + 2 * span) begin
         merged = '0;
-        for (int a = 0; a <= 4; a++) begin
-          for (int b = 0; a + b <= 4; b++) begin
+        for (int a = 0; a <= 7; a++) begin
+          for (int b = 0; a + b <= 7; b++) begin
             merged[a + b] = merged[a + b] | (node[e][a] & node[e + span][b]);
           end
         end
         node[e] = merged;
       end
     end
-    return node[0][4:1];
+    return node[0][7:1];
   endfunction
 
   function automatic logic [7:1] sq_thermometer(input logic [SQ_ENTRIES-1:0] v);

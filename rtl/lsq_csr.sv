@@ -43,7 +43,7 @@ module lsq_csr (
   logic        core_running;
   logic        core_down;
   logic [31:0] holding_q;
-  logic        setup;
+  logic        start;
   logic        done;
   logic [5:0]  word;
   logic        inject_address;
@@ -94,7 +94,9 @@ module lsq_csr (
   assign inject_open   = inject_request_q != inject_ack;
 
   // Address decode
-  assign setup           = apb_psel_i && !apb_penable_i;
+  // An access starts on PSEL in either phase, so one whose setup phase fell
+  // inside the APB reset is still answered.
+  assign start           = apb_psel_i && !ready_q;
   assign done            = apb_psel_i && apb_penable_i && ready_q;
   assign word            = apb_paddr_i[7:2];
   assign inject_address  = apb_paddr_i == 8'h00;
@@ -113,7 +115,7 @@ module lsq_csr (
     start_snapshot = 1'b0;
     case (state_q)
       STATE_IDLE: begin
-        if (setup) begin
+        if (start) begin
           if (!(inject_address || counter_address) || (counter_address && apb_pwrite_i) || core_down) begin
             respond       = 1'b1;
             respond_error = 1'b1;

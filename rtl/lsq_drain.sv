@@ -62,11 +62,15 @@ module lsq_drain
   logic [ID_W-1:0]        next_q;
   logic [ID_W-1:0]        oldest_q;
   logic [DRAIN_CNT_W-1:0] pending_q;
+  logic                   committed;
   logic                   room;
   logic                   pick;
 
-  assign room = (pending_q < DRAIN_CNT_W'(DRAIN_DEPTH)) | done;
-  assign pick = pick_found_i & older(next_q, ret_store_i) & room;
+  // Everything but the drain ready is settled early, so the ready input
+  // only selects between results formed ahead of it.
+  assign committed = pick_found_i & older(next_q, ret_store_i);
+  assign room      = (pending_q < DRAIN_CNT_W'(DRAIN_DEPTH)) | done;
+  assign pick      = committed & room;
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
@@ -74,9 +78,17 @@ module lsq_drain
       oldest_q  <= '0;
       pending_q <= '0;
     end else begin
-      next_q    <= next_q + ID_W'(pick);
-      oldest_q  <= oldest_q + ID_W'(done);
-      pending_q <= pending_q + DRAIN_CNT_W'(pick) - DRAIN_CNT_W'(done);
+      if (pick) begin
+        next_q <= next_q + ID_W'(1);
+      end
+      if (done) begin
+        oldest_q <= oldest_q + ID_W'(1);
+      end
+      case ({pick, done})
+        2'b10:   pending_q <= pending_q + DRAIN_CNT_W'(1);
+        2'b01:   pending_q <= pending_q - DRAIN_CNT_W'(1);
+        default: pending_q <= pending_q;
+      endcase
     end
   end
 
@@ -194,7 +206,8 @@ module lsq_drain
       if (to_queue) begin
         tail_q <= !tail_q;
       end
-      count_q <= count_q + 2'(to_queue) - 2'(from_queue);
+      count_q <= out_open ? (queue_empty ? '0 : count_q - 2'(!s3_valid_q))
+                          : count_q + 2'(s3_valid_q);
     end
   end
 

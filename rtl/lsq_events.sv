@@ -37,6 +37,38 @@ module lsq_events (
   logic [31:0] error_log;
   logic [31:0] selected;
 
+  // Event counts, registered ahead of the adders
+  logic [1:0] loads_count_q;
+  logic [1:0] forwards_count_q;
+  logic [1:0] replays_count_q;
+  logic [1:0] stores_count_q;
+  logic       drains_count_q;
+  logic       flushes_count_q;
+  logic [2:0] corrected_count_q;
+  logic [2:0] uncorrectable_count_q;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      loads_count_q         <= '0;
+      forwards_count_q      <= '0;
+      replays_count_q       <= '0;
+      stores_count_q        <= '0;
+      drains_count_q        <= 1'b0;
+      flushes_count_q       <= 1'b0;
+      corrected_count_q     <= '0;
+      uncorrectable_count_q <= '0;
+    end else begin
+      loads_count_q         <= loads_i;
+      forwards_count_q      <= forwards_i;
+      replays_count_q       <= replays_i;
+      stores_count_q        <= stores_i;
+      drains_count_q        <= drains_i;
+      flushes_count_q       <= flushes_i;
+      corrected_count_q     <= corrected_i;
+      uncorrectable_count_q <= uncorrectable_i;
+    end
+  end
+
   // Counters
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
@@ -49,14 +81,14 @@ module lsq_events (
       corrected_q     <= '0;
       uncorrectable_q <= '0;
     end else begin
-      loads_q         <= loads_q + 32'(loads_i);
-      forwards_q      <= forwards_q + 32'(forwards_i);
-      replays_q       <= replays_q + 32'(replays_i);
-      stores_q        <= stores_q + 32'(stores_i);
-      drains_q        <= drains_q + 32'(drains_i);
-      flushes_q       <= flushes_q + 32'(flushes_i);
-      corrected_q     <= corrected_q + 32'(corrected_i);
-      uncorrectable_q <= uncorrectable_q + 32'(uncorrectable_i);
+      loads_q         <= loads_q + 32'(loads_count_q);
+      forwards_q      <= forwards_q + 32'(forwards_count_q);
+      replays_q       <= replays_q + 32'(replays_count_q);
+      stores_q        <= stores_q + 32'(stores_count_q);
+      drains_q        <= drains_q + 32'(drains_count_q);
+      flushes_q       <= flushes_q + 32'(flushes_count_q);
+      corrected_q     <= corrected_q + 32'(corrected_count_q);
+      uncorrectable_q <= uncorrectable_q + 32'(uncorrectable_count_q);
     end
   end
 

@@ -8,6 +8,7 @@ module lsq_fwd
 (
   input  logic                            clk_i,
   input  logic                            rst_ni,
+  input  logic                            rst_sync_ni,
   input  logic                            scan_en_i,
 
   // Load port as presented
@@ -124,7 +125,7 @@ module lsq_fwd
   assign read_index_o  = s3_index_q;
 
   // ==========================================================================
-  // Cycle 4: read data and correction
+  // Cycle 4: read data
   // ==========================================================================
 
   logic              s4_valid_q;
@@ -151,6 +152,56 @@ module lsq_fwd
     s4_id_q           <= s3_id_q;
   end
 
+  // ==========================================================================
+  // Cycle 5: correction, byte merge and status
+  // ==========================================================================
+
+  // The selected macro word is registered as read, and corrected in cycle 5,
+  // because the macro's clock-to-data leaves no room for the decoder in
+  // cycle 4.
+  logic                          s5_valid_q;
+  logic                          s5_read_q;
+  logic                          s5_replay_entry_q;
+  logic                          s5_replay_store_q;
+  logic [MASK_W-1:0]             s5_forwarded_q;
+  logic [ID_W-1:0]               s5_id_q;
+  logic [HALVES-1:0][CODE_W-1:0] s5_code_q;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      s5_valid_q <= 1'b0;
+      s5_read_q  <= 1'b0;
+    end else begin
+      s5_valid_q <= s4_valid_q;
+      s5_read_q  <= s4_read_q;
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    s5_replay_entry_q <= s4_replay_entry_q;
+    s5_replay_store_q <= s4_replay_store_q;
+    s5_forwarded_q    <= s4_forwarded_q;
+    s5_id_q           <= s4_id_q;
+  end
+
+  for (genvar h = 0; h < HALVES; h++) begin : g_code
+    logic              code_clk;
+    logic [CODE_W-1:0] code_q;
+
+    lsq_clock_gate u_gate (
+      .clk_i         (clk_i),
+      .enable_i      (s4_read_q | !rst_ni),
+      .test_enable_i (scan_en_i),
+      .clk_o         (code_clk)
+    );
+
+    always_ff @(posedge code_clk) begin
+      code_q <= read_code_i[h];
+    end
+
+    assign s5_code_q[h] = code_q;
+  end
+
   logic [HALVES-1:0][HALF_DATA_W-1:0] corrected_half;
   logic [HALVES-1:0][SYNDROME_W-1:0]  syndrome_half;
   logic [HALVES-1:0]                  single_half;
@@ -158,7 +209,7 @@ module lsq_fwd
 
   for (genvar h = 0; h < HALVES; h++) begin : g_decode
     lsq_secded_dec u_dec (
-      .code_i     (read_code_i[h]),
+      .code_i     (s5_code_q[h]),
       .data_o     (corrected_half[h]),
       .syndrome_o (syndrome_half[h]),
       .single_o   (single_half[h]),
@@ -166,50 +217,16 @@ module lsq_fwd
     );
   end
 
-  // ==========================================================================
-  // Cycle 5: byte merge and status
-  // ==========================================================================
-
-  logic                  s5_valid_q;
-  logic                  s5_replay_entry_q;
-  logic                  s5_replay_store_q;
-  logic [MASK_W-1:0]     s5_forwarded_q;
-  logic [ID_W-1:0]       s5_id_q;
-  logic                  s5_corrected_q;
-  logic                  s5_uncorrectable_q;
-  logic [SYNDROME_W-1:0] s5_syndrome_q;
-  logic [DATA_W-1:0]     s5_data_q;
-  logic                  data_clk;
-
-  always_ff @(posedge clk_i) begin
-    if (!rst_ni) begin
-      s5_valid_q <= 1'b0;
-    end else begin
-      s5_valid_q <= s4_valid_q;
-    end
-  end
+  logic                  s5_corrected;
+  logic                  s5_uncorrectable;
+  logic [SYNDROME_W-1:0] s5_syndrome;
+  logic [DATA_W-1:0]     s5_data;
 
   // The low half's syndrome is logged when both halves show an error.
-  always_ff @(posedge clk_i) begin
-    s5_replay_entry_q  <= s4_replay_entry_q;
-    s5_replay_store_q  <= s4_replay_store_q;
-    s5_forwarded_q     <= s4_forwarded_q;
-    s5_id_q            <= s4_id_q;
-    s5_corrected_q     <= s4_read_q & (|single_half);
-    s5_uncorrectable_q <= s4_read_q & (|double_half);
-    s5_syndrome_q      <= (single_half[0] | double_half[0]) ? syndrome_half[0] : syndrome_half[1];
-  end
-
-  lsq_clock_gate u_data_gate (
-    .clk_i         (clk_i),
-    .enable_i      (s4_read_q | !rst_ni),
-    .test_enable_i (scan_en_i),
-    .clk_o         (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    s5_data_q <= {corrected_half[1][31:0], corrected_half[0][31:0]};
-  end
+  assign s5_corrected     = s5_read_q & (|single_half);
+  assign s5_uncorrectable = s5_read_q & (|double_half);
+  assign s5_syndrome      = (single_half[0] | double_half[0]) ? syndrome_half[0] : syndrome_half[1];
+  assign s5_data          = {corrected_half[1][31:0], corrected_half[0][31:0]};
 
   logic [DATA_W-1:0]        merged;
   logic [FWD_PAYLOAD_W-1:0] result;
@@ -217,7 +234,7 @@ module lsq_fwd
 
   always_comb begin
     for (int i = 0; i < MASK_W; i++) begin
-      merged[8*i +: 8] = s5_forwarded_q[i] ? s5_data_q[8*i +: 8] : 8'h00;
+      merged[8*i +: 8] = s5_forwarded_q[i] ? s5_data[8*i +: 8] : 8'h00;
     end
   end
 
@@ -225,9 +242,9 @@ module lsq_fwd
   assign result[FWD_FORWARDED_LSB +: MASK_W]   = s5_forwarded_q;
   assign result[FWD_REPLAY_ENTRY_BIT]          = s5_replay_entry_q;
   assign result[FWD_REPLAY_STORE_BIT]          = s5_replay_store_q;
-  assign result[FWD_CORRECTED_BIT]             = s5_corrected_q;
-  assign result[FWD_UNCORRECTABLE_BIT]         = s5_uncorrectable_q;
-  assign result_log                            = {s5_id_q, s5_syndrome_q};
+  assign result[FWD_CORRECTED_BIT]             = s5_corrected;
+  assign result[FWD_UNCORRECTABLE_BIT]         = s5_uncorrectable;
+  assign result_log                            = {s5_id_q, s5_syndrome};
 
   // ==========================================================================
   // Result queue
@@ -246,6 +263,8 @@ module lsq_fwd
   logic                                 from_queue;
   logic                                 to_queue;
   logic [ENTRY_W-1:0]                   out_next;
+  logic [RESULT_PTR_W:0]                count_open;
+  logic [RESULT_PTR_W:0]                count_held;
   logic                                 out_data_clk;
   logic                                 out_status_clk;
   logic [DATA_W-1:0]                    out_data_q;
@@ -256,6 +275,12 @@ module lsq_fwd
   assign from_queue  = out_open & !queue_empty;
   assign to_queue    = s5_valid_q & !(out_open & queue_empty);
   assign out_next    = queue_empty ? {result_log, result} : slot_q[head_q];
+
+  // Both counts are formed before the ready input is known
+  assign count_open = queue_empty ? '0
+                    : s5_valid_q  ? count_q
+                    : count_q - (RESULT_PTR_W+1)'(1);
+  assign count_held = count_q + (RESULT_PTR_W+1)'(s5_valid_q);
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
@@ -273,7 +298,7 @@ module lsq_fwd
       if (to_queue) begin
         tail_q <= next_slot(tail_q);
       end
-      count_q <= count_q + (RESULT_PTR_W+1)'(to_queue) - (RESULT_PTR_W+1)'(from_queue);
+      count_q <= out_open ? count_open : count_held;
     end
   end
 
@@ -350,22 +375,38 @@ module lsq_fwd
   // Load port ready
   // ==========================================================================
 
-  // Loads accepted and not yet transferred, counted after this edge
+  // Loads accepted and not yet transferred, counted after this edge. The
+  // three possible counts are formed ahead, and the port inputs only select.
   logic                    ready_q;
   logic [RESULT_CNT_W-1:0] pending_q;
-  logic [RESULT_CNT_W-1:0] pending_next;
+  logic [RESULT_CNT_W-1:0] pending_up;
+  logic [RESULT_CNT_W-1:0] pending_down;
+  logic                    accept;
+  logic                    transfer;
 
-  assign pending_next = pending_q
-                      + RESULT_CNT_W'(ld_valid_i & ready_q)
-                      - RESULT_CNT_W'(out_valid_q & fwd_ready_i);
+  assign pending_up   = pending_q + RESULT_CNT_W'(1);
+  assign pending_down = pending_q - RESULT_CNT_W'(1);
+  assign accept       = ld_valid_i & ready_q;
+  assign transfer     = out_valid_q & fwd_ready_i;
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
-      ready_q   <= 1'b1;
+      ready_q   <= rst_sync_ni;
       pending_q <= '0;
     end else begin
-      ready_q   <= pending_next < RESULT_CNT_W'(RESULT_DEPTH);
-      pending_q <= pending_next;
+      case ({accept, transfer})
+        2'b10: begin
+          ready_q   <= pending_up < RESULT_CNT_W'(RESULT_DEPTH);
+          pending_q <= pending_up;
+        end
+        2'b01: begin
+          ready_q   <= pending_down < RESULT_CNT_W'(RESULT_DEPTH);
+          pending_q <= pending_down;
+        end
+        default: begin
+          ready_q   <= pending_q < RESULT_CNT_W'(RESULT_DEPTH);
+        end
+      endcase
     end
   end
 

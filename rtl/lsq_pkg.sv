@@ -9,7 +9,7 @@ package lsq_pkg;
   // Queue sizes
   // ==========================================================================
 
-  parameter int LQ_ENTRIES = 48;
+  parameter int LQ_ENTRIES = 32;
   parameter int SQ_ENTRIES = 32;
 
   parameter int LQ_INDEX_W = $clog2(LQ_ENTRIES);

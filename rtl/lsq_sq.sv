@@ -11,6 +11,7 @@ module lsq_sq
   input  logic                                     scan_en_i,
 
   // Stores binding in cycle 1
+  input  logic                                     st_accepted0_i,
   input  logic [STORE_PORTS-1:0]                   st_bind_i,
   input  logic [STORE_PORTS-1:0][SQ_ENTRIES-1:0]   st_entry_i,
   input  logic [STORE_PORTS-1:0][ADDR_W-1:0]       st_addr_i,
@@ -69,7 +70,10 @@ module lsq_sq
   logic [SQ_ENTRIES-1:0][ID_W-1:0]   id_q;
 
   // Bit pair_index(i, j) is set when entry i holds an older store than j.
+  // The register lags one edge behind the order in force, which adds the
+  // rows of the stores that bound at the last edge.
   logic [SQ_PAIRS-1:0]               order_q;
+  logic [SQ_PAIRS-1:0]               order;
 
   assign valid_o = valid_q;
 
@@ -83,9 +87,9 @@ module lsq_sq
     for (int i = 0; i < SQ_ENTRIES; i++) begin
       for (int j = 0; j < SQ_ENTRIES; j++) begin
         if (i < j) begin
-          entry_older[i][j] = order_q[pair_index(SQ_ENTRIES, i, j)];
+          entry_older[i][j] = order[pair_index(SQ_ENTRIES, i, j)];
         end else if (i > j) begin
-          entry_older[i][j] = !order_q[pair_index(SQ_ENTRIES, j, i)];
+          entry_older[i][j] = !order[pair_index(SQ_ENTRIES, j, i)];
         end else begin
           entry_older[i][j] = 1'b0;
         end
@@ -97,21 +101,30 @@ module lsq_sq
   // Entry updates
   // ==========================================================================
 
-  logic [STORE_PORTS-1:0][SQ_ENTRIES-1:0] bind_at;
   logic [SQ_ENTRIES-1:0]                  bind_any;
+  logic [SQ_ENTRIES-1:0]                  offered;
+  logic [SQ_ENTRIES-1:0][STORE_PORTS-1:0] owner;
   logic [SQ_ENTRIES-1:0]                  written;
   logic [SQ_ENTRIES-1:0]                  drained;
   logic [SQ_ENTRIES-1:0]                  squashed;
 
+  // The order bits of an entry offered to a port are written as if the
+  // store binds, since the order bits of a free entry are never read. The
+  // field data is chosen the same way, and only the clock gates and the
+  // valid bits wait for the bind, which the flush discard decides late. One
+  // entry is offered to both ports only when it is the last free entry, and
+  // then at most one store was accepted.
   always_comb begin
     for (int e = 0; e < SQ_ENTRIES; e++) begin
       bind_any[e] = 1'b0;
       written[e]  = 1'b0;
       for (int q = 0; q < STORE_PORTS; q++) begin
-        bind_at[q][e] = st_bind_i[q] & st_entry_i[q][e];
-        bind_any[e]   = bind_any[e] | bind_at[q][e];
-        written[e]    = written[e] | (sd_write_i[q] & (sd_write_index_i[q] == SQ_INDEX_W'(e)));
+        bind_any[e] = bind_any[e] | (st_bind_i[q] & st_entry_i[q][e]);
+        written[e]  = written[e] | (sd_write_i[q] & (sd_write_index_i[q] == SQ_INDEX_W'(e)));
       end
+      offered[e]  = st_entry_i[0][e] | st_entry_i[1][e];
+      owner[e][1] = st_entry_i[1][e] & (!st_entry_i[0][e] | !st_accepted0_i);
+      owner[e][0] = st_entry_i[0][e] & !owner[e][1];
       drained[e]  = drain_free_i & (drain_free_index_i == SQ_INDEX_W'(e));
       squashed[e] = flush_done_i & valid_q[e] & !older(id_q[e], flush_boundary_i);
     end
@@ -141,9 +154,9 @@ module lsq_sq
       write_mask = '0;
       write_id   = '0;
       for (int q = 0; q < STORE_PORTS; q++) begin
-        write_addr = write_addr | ({ADDR_W{bind_at[q][e]}} & st_addr_i[q]);
-        write_mask = write_mask | ({MASK_W{bind_at[q][e]}} & st_mask_i[q]);
-        write_id   = write_id | ({ID_W{bind_at[q][e]}} & st_id_i[q]);
+        write_addr = write_addr | ({ADDR_W{owner[e][q]}} & st_addr_i[q]);
+        write_mask = write_mask | ({MASK_W{owner[e][q]}} & st_mask_i[q]);
+        write_id   = write_id | ({ID_W{owner[e][q]}} & st_id_i[q]);
       end
     end
 
@@ -182,10 +195,10 @@ module lsq_sq
         st_cross[q][r] = older(st_id_i[q], st_id_i[r]);
       end
       for (int e = 0; e < SQ_ENTRIES; e++) begin
-        if (bind_any[e]) begin
+        if (offered[e]) begin
           new_older[q][e] = 1'b0;
           for (int r = 0; r < STORE_PORTS; r++) begin
-            new_older[q][e] = new_older[q][e] | (bind_at[r][e] & st_cross[q][r]);
+            new_older[q][e] = new_older[q][e] | (owner[e][r] & st_cross[q][r]);
           end
         end else begin
           new_older[q][e] = older(st_id_i[q], id_q[e]);
@@ -194,29 +207,36 @@ module lsq_sq
     end
   end
 
-  // Per entry: the port binding it, and that port's order against it
-  logic [SQ_ENTRIES-1:0][STORE_PORTS-1:0] binding_port;
-  logic [SQ_ENTRIES-1:0][STORE_PORTS-1:0] binding_older;
+  // Per entry: the port binding it, and that port's order against it, kept
+  // for one cycle
+  logic [SQ_ENTRIES-1:0][STORE_PORTS-1:0] binding_port_q;
+  logic [SQ_ENTRIES-1:0][STORE_PORTS-1:0] binding_older_q;
 
-  always_comb begin
+  always_ff @(posedge clk_i) begin
     for (int e = 0; e < SQ_ENTRIES; e++) begin
       for (int p = 0; p < STORE_PORTS; p++) begin
-        binding_port[e][p]  = bind_at[p][e];
-        binding_older[e][p] = new_older[p][e];
+        binding_port_q[e][p]  <= owner[e][p];
+        binding_older_q[e][p] <= new_older[p][e];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SQ_ENTRIES; i++) begin
+      for (int j = i + 1; j < SQ_ENTRIES; j++) begin
+        if (|binding_port_q[i]) begin
+          order[pair_index(SQ_ENTRIES, i, j)] = |(binding_port_q[i] & binding_older_q[j]);
+        end else if (|binding_port_q[j]) begin
+          order[pair_index(SQ_ENTRIES, i, j)] = !(|(binding_port_q[j] & binding_older_q[i]));
+        end else begin
+          order[pair_index(SQ_ENTRIES, i, j)] = order_q[pair_index(SQ_ENTRIES, i, j)];
+        end
       end
     end
   end
 
   always_ff @(posedge clk_i) begin
-    for (int i = 0; i < SQ_ENTRIES; i++) begin
-      for (int j = i + 1; j < SQ_ENTRIES; j++) begin
-        if (bind_any[i]) begin
-          order_q[pair_index(SQ_ENTRIES, i, j)] <= |(binding_port[i] & binding_older[j]);
-        end else if (bind_any[j]) begin
-          order_q[pair_index(SQ_ENTRIES, i, j)] <= !(|(binding_port[j] & binding_older[i]));
-        end
-      end
-    end
+    order_q <= order;
   end
 
   // ==========================================================================
@@ -226,16 +246,14 @@ module lsq_sq
   logic [LOAD_PORTS-1:0][SQ_ENTRIES-1:0] candidate;
   logic [LOAD_PORTS-1:0][SQ_ENTRIES-1:0] youngest;
   logic [LOAD_PORTS-1:0][MASK_W-1:0]     covered;
-  logic [SQ_ENTRIES-1:0]                 data_valid_next;
 
-  // Data written at this edge counts for a load in its cycle 2.
-  assign data_valid_next = data_valid_q | written;
-
+  // The search runs whether or not a load was accepted, and only the found
+  // flag takes the acceptance, because every other result is read under it.
   always_comb begin
     for (int p = 0; p < LOAD_PORTS; p++) begin
       covered[p] = '0;
       for (int e = 0; e < SQ_ENTRIES; e++) begin
-        candidate[p][e] = ld_accepted_i[p] & valid_q[e]
+        candidate[p][e] = valid_q[e]
                         & (addr_q[e] == ld_addr_i[p])
                         & (|(mask_q[e] & ld_mask_i[p]))
                         & older(id_q[e], ld_boundary_i[p]);
@@ -258,43 +276,43 @@ module lsq_sq
     end
   end
 
+  // The youngest older store is registered as a one-hot vector, and its
+  // fields are read in cycle 2. Its entry cannot bind again before then, and
+  // its data-valid bit in cycle 2 includes the write of the cycle 1 edge.
+  logic [LOAD_PORTS-1:0][SQ_ENTRIES-1:0] youngest_q;
+
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
       y_found_o <= '0;
     end else begin
       for (int p = 0; p < LOAD_PORTS; p++) begin
-        y_found_o[p] <= |candidate[p];
-      end
-    end
-  end
-
-  // Fields of the youngest older store
-  logic [LOAD_PORTS-1:0][SQ_INDEX_W-1:0] y_index;
-  logic [LOAD_PORTS-1:0][MASK_W-1:0]     y_mask;
-  logic [LOAD_PORTS-1:0]                 y_data_valid;
-  logic [LOAD_PORTS-1:0][ID_W-1:0]       y_id;
-
-  always_comb begin
-    for (int p = 0; p < LOAD_PORTS; p++) begin
-      y_index[p]      = '0;
-      y_mask[p]       = '0;
-      y_data_valid[p] = 1'b0;
-      y_id[p]         = '0;
-      for (int e = 0; e < SQ_ENTRIES; e++) begin
-        y_index[p]      = y_index[p] | ({SQ_INDEX_W{youngest[p][e]}} & SQ_INDEX_W'(e));
-        y_mask[p]       = y_mask[p] | ({MASK_W{youngest[p][e]}} & mask_q[e]);
-        y_data_valid[p] = y_data_valid[p] | (youngest[p][e] & data_valid_next[e]);
-        y_id[p]         = y_id[p] | ({ID_W{youngest[p][e]}} & id_q[e]);
+        y_found_o[p] <= ld_accepted_i[p] & (|candidate[p]);
       end
     end
   end
 
   always_ff @(posedge clk_i) begin
-    y_index_o      <= y_index;
-    y_mask_o       <= y_mask;
-    y_data_valid_o <= y_data_valid;
-    y_id_o         <= y_id;
-    covered_o      <= covered;
+    youngest_q <= youngest;
+    covered_o  <= covered;
+  end
+
+  // ==========================================================================
+  // Youngest older store fields, cycle 2
+  // ==========================================================================
+
+  always_comb begin
+    for (int p = 0; p < LOAD_PORTS; p++) begin
+      y_index_o[p]      = '0;
+      y_mask_o[p]       = '0;
+      y_data_valid_o[p] = 1'b0;
+      y_id_o[p]         = '0;
+      for (int e = 0; e < SQ_ENTRIES; e++) begin
+        y_index_o[p]      = y_index_o[p] | ({SQ_INDEX_W{youngest_q[p][e]}} & SQ_INDEX_W'(e));
+        y_mask_o[p]       = y_mask_o[p] | ({MASK_W{youngest_q[p][e]}} & mask_q[e]);
+        y_data_valid_o[p] = y_data_valid_o[p] | (youngest_q[p][e] & data_valid_q[e]);
+        y_id_o[p]         = y_id_o[p] | ({ID_W{youngest_q[p][e]}} & id_q[e]);
+      end
+    end
   end
 
   // ==========================================================================
