@@ -109,3 +109,30 @@ set place_density    0.60
 # ----------------------------------------------------------------------------
 set core_chains      15
 set apb_chains       1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set macro_clock_names {rclk wclk}
+set trunk_levels     3
+set trunk_buffer     BUFx16f_ASAP7_75t_L
+set tap_buffer       BUFx12f_ASAP7_75t_L
+set gate_tap_loads   10
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Largest load of each clock gate size; an ICGx1 keeps the clock slew limit
+# up to about 12 flops
+set clock_gate_sizes {12 x1 24 x2 36 x3 48 x4 60 x5 1000000 x8DC}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+set setup_passes     300
+set hold_margin      15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustments {M2 0.30 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
+set route_iterations  64
+set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

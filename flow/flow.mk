@@ -28,13 +28,17 @@ define flow_run
 	@$(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth scan floorplan pdn place check-floorplan flow-clean FORCE
+.PHONY: synth scan floorplan pdn place cts route final gds check-floorplan signoff flow-clean FORCE
 
 synth:     $(FLOW_DIR)/1_synth.v
 scan:      $(FLOW_DIR)/scan.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn:       $(FLOW_DIR)/pdn.odb
 place:     $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.png
+cts:       $(FLOW_DIR)/cts.odb
+route:     $(FLOW_DIR)/route.odb
+final:     $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.png $(FLOW_DIR)/congestion.png
+gds:       $(FLOW_DIR)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -68,6 +72,41 @@ $(FLOW_DIR)/place.png: $(call flow_stamp,$(FLOW_DIR)/place.odb flow/picture.py)
 	$(call flow_run,picture,klayout -zz -r flow/picture.py -rd def=$(FLOW_DIR)/place.def \
 	    -rd lefs="$(FLOW_LEFS)" -rd png=$@)
 
+$(FLOW_DIR)/cts.odb: $(call flow_stamp,$(FLOW_DIR)/place.odb $(FLOW_SETUP) $(FLOW_SDC) flow/cts.tcl)
+	$(call flow_run,cts,$(FLOW_OPENROAD) flow/cts.tcl)
+
+$(FLOW_DIR)/route.odb: $(call flow_stamp,$(FLOW_DIR)/cts.odb $(FLOW_SETUP) $(FLOW_SDC) flow/route.tcl)
+	$(call flow_run,route,$(FLOW_OPENROAD) flow/route.tcl)
+
+$(FLOW_DIR)/6_final.odb: $(call flow_stamp,$(FLOW_DIR)/route.odb $(FLOW_SETUP) $(FLOW_SDC) flow/final.tcl)
+	$(call flow_run,final,$(FLOW_OPENROAD) flow/final.tcl)
+
+$(FLOW_DIR)/final.png: $(call flow_stamp,$(FLOW_DIR)/6_final.odb flow/picture.py)
+	$(call flow_run,final_picture,klayout -zz -r flow/picture.py -rd def=$(FLOW_DIR)/6_final.def \
+	    -rd lefs="$(FLOW_LEFS)" -rd png=$@)
+
+$(FLOW_DIR)/congestion.png: $(call flow_stamp,$(FLOW_DIR)/6_final.odb flow/congestion.py)
+	$(call flow_run,congestion_picture,klayout -zz -r flow/congestion.py \
+	    -rd map=$(FLOW_DIR)/reports/route_congestion_map.txt -rd png=$@)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# KLayout reads the DEF through a run-time copy of the kit's technology file,
+# whose LEF paths count from the DEF's folder. The macro has no layout, so its
+# cell stays empty.
+FLOW_KIT_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(FLOW_DIR)/6_final.gds: $(call flow_stamp,$(FLOW_DIR)/6_final.odb)
+	@mkdir -p $(FLOW_DIR)/gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(FLOW_DIR)/gds/asap7.lyt \
+	    --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_DIR)
+	$(call flow_run,gds,GDS_ALLOW_EMPTY='fakeregfile_32x46' klayout -zz -rd design_name=lsq \
+	    -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(FLOW_KIT_GDS)" -rd seal_file= \
+	    -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/gds/asap7.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
@@ -82,6 +121,16 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	    echo "check-floorplan: bad case $$case fails as it must"; \
 	done
 	$(FLOW_OPENROAD) tests/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole sign-off run and the block's own target checks, on the final
+# database and GDS
+SIGNOFF_OUT ?= build/signoff/full
+
+signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/final.png $(FLOW_DIR)/congestion.png
+	THREADS=$(THREADS) flow/signoff.sh $(SIGNOFF_OUT)
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_STAMPS)

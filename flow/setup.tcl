@@ -9,8 +9,17 @@ set_thread_count $threads
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-# Standard cells first, so that SDC units are picoseconds and femtofarads
-foreach lib [concat $slow_libs [list $macro_lib]] { read_liberty $lib }
+# Standard cells first, so that SDC units are picoseconds and femtofarads.
+# Stages from the clock tree on set flow_corners to time slow and fast
+# together. The macro has one view, read into each corner.
+if {[info exists flow_corners]} {
+    define_corners {*}[dict keys $flow_corners]
+    dict for {corner kit_corner} $flow_corners {
+        foreach lib [concat [corner_libs $kit_corner] [list $macro_lib]] { read_liberty -corner $corner $lib }
+    }
+} else {
+    foreach lib [concat $slow_libs [list $macro_lib]] { read_liberty $lib }
+}
 
 proc read_lefs {} {
     read_lef $::tech_lef
@@ -106,4 +115,15 @@ proc write_cell_summary {file} {
     puts $handle [format "%-12s %8d %12.1f" total $total_count $total_area]
     puts $handle [format "SLVT share of standard cells %.1f%%" [expr {100.0 * $slvt / max($cells, 1)}]]
     close $handle
+}
+
+# Worst and total slack, setup and hold, at each loaded corner
+proc write_slack_summary {handle} {
+    set corners [expr {[info exists ::flow_corners] ? [dict keys $::flow_corners] : {}}]
+    foreach corner $corners {
+        foreach {check flag} {setup -max hold -min} {
+            puts $handle [format "%-5s wns ps %-5s %10.1f" $check $corner [sta::worst_slack $flag -corner $corner]]
+            puts $handle [format "%-5s tns ps %-5s %10.1f" $check $corner [sta::total_negative_slack $flag -corner $corner]]
+        }
+    }
 }

@@ -1,0 +1,41 @@
+.. ===========================================================================
+.. README.rst
+.. Table of the lsq layout runs
+.. ===========================================================================
+
+===============
+lsq layout runs
+===============
+
+1 Runs
+======
+
+Every run is on ASAP7 with 32 load queue entries, from the netlist of the
+placement record (``notes_flow.md``). Slack is at the slow corner (SS) for
+setup and at the fast corner (FF) for hold, with the parasitics of the
+stage: placement estimates up to the clock tree, global route estimates at
+global route. Area is that of the standard cells and macros, without taps
+and fill. The table below lists the runs.
+
+=================  ==============  =========  =========  =========  ========  =======  ==========
+Run                Stage reached   WNS, ps    TNS, ns    Hold, ps   Overflow  DRC      Area, um2
+=================  ==============  =========  =========  =========  ========  =======  ==========
+place              placement       -328.4     -28.6      not run    not run   not run  14,395
+cts, tree 1        clock tree      -410.3     -91.7      -161.4     not run   not run  14,970
+cts, tree 2        clock tree      -382.8     -62.4      -166.9     not run   not run  not kept
+cts, tree 3        clock tree      -376.5     -71.5      -54.3      not run   not run  15,004
+route              global route    -395.4     -133.6     -56.1      0         not run  15,004
+route              detailed, 1st   not timed  not timed  not timed  0         306,778  15,004
+=================  ==============  =========  =========  =========  ========  =======  ==========
+
+2 Records
+=========
+
+The records below give the cause and the fix behind each decision.
+
+==============  ==========================================================
+Record          Content
+==============  ==========================================================
+``cts.rst``     trunk, gate taps, split clock gates, macro clock buffers
+``route.rst``   global and detailed routing, dead drivers, GDS
+==============  ==========================================================

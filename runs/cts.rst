@@ -1,0 +1,104 @@
+.. ===========================================================================
+.. cts.rst
+.. Clock tree runs on the placed lsq
+.. ===========================================================================
+
+==============================
+Clock tree: trunk, taps, gates
+==============================
+
+1 Design
+========
+
+The tree is built by ``flow/cts.tcl`` on the placed database with 32 load
+queue entries (97,986 instances). ``core_clk`` enters at the middle of the
+south edge. A ``BUFx16f`` root above the pin drives a binary trunk of
+``BUFx16f`` cells along the middle of the strip, three levels deep, whose
+eight ends sit at the middle of eight slices of 41.6 um. The free flops of
+a slice hang on the net of its trunk end, which the tree builder turns into
+a local tree (``clock_tree_synthesis -clk_nets``). Clock gates are split by
+slice, so that every copy sits among the flops it clocks, and their clock
+pins are fed from gate taps on the trunk level above, at most ten gates to
+a tap. The macros' ``rclk`` and ``wclk`` are taken off the clock while the
+tree is built, and each macro then gets a buffer of its own, driven from
+the net that feeds the nearest leaf buffer of the free flops. Clock wires
+are estimated on M5 (``set_wire_rc -clock -layer M5``) and every clock
+buffer is LVT. ``apb_clk`` gets a plain tree from its pin.
+
+All figures are at the slow corner with placement parasitics, from
+``tests/check_clock.tcl`` (insertion at every flop and macro clock pin, skew
+as the spread between the earliest and the latest of them) and from the
+stage's own summary (slack at both corners, before timing repair).
+
+2 Runs
+======
+
+Three trees were built. The table below gives their figures.
+
+======================================  ===========  ===========  ===========
+Figure                                  Tree 1       Tree 2       Tree 3
+======================================  ===========  ===========  ===========
+Insertion, least and most, ps           238 / 482    228 / 478    232 / 341
+Skew, ps                                244          250          109
+Macro clock pins, most, ps              482          478          341
+Setup WNS, slow, ps                     -410.3       -382.8       -376.5
+Hold WNS, fast, ps                      -161.4       -166.9       -54.3
+Hold TNS, fast, ns                      -73.7        -57.9        -17.4
+Slew violations after the tree          over 40      0            0
+======================================  ===========  ===========  ===========
+
+Tree 1 had one gate tap for each slice, on the last trunk level. In one
+slice it drove 79 clock gates (205 fF), with 248 ps of slew and 111 ps
+through the gate after it::
+
+     79  204.7  248.4   70.7  248.8 ^ clock_tap_gate_2/Y (BUFx12f_ASAP7_75t_L)
+      1    2.5   26.2  111.2  360.0 ^ u_lq.g_entry[22].u_bind_gate.u_gate/GCLK (ICGx2_ASAP7_75t_L)
+
+The copies of a split gate share its enable, which then ran across the
+strip with up to 999 ps of slew (``ICG.../ENA``, limit 320 ps). The stage
+now runs ``repair_design`` right after the split, which added 151 buffers
+on 46 nets.
+
+Tree 2 moved the gate taps one trunk level up and limited them to 24
+gates. The macros were still joined straight to the nearest leaf net of the
+free flops, and up to 14 loads on one ``BUFx8`` leaf came to 162 fF, 281 ps
+of slew and 131 ps of wire delay at the macro::
+
+     14  161.8  281.0   56.9  269.0 ^ clkbuf_leaf_29_clock_trunk_3_4_net/Y (BUFx8_ASAP7_75t_L)
+                355.2  130.6  399.6 ^ u_sdata.g_read[2].g_write[0].g_half[1].u_sram.u_macro/rclk
+
+Tree 3 gives each macro its own buffer, a sibling of that leaf, and puts at
+most ten gates on a ``BUFx16f`` gate tap. Insertion is then within 350 ps
+at every pin, and the macros come out 268 to 341 ps. The skew is still
+109 ps: the gated flops of ``u_lq`` (``boundary_q``, ``mask_reg``,
+``addr_q``) arrive up to 338 ps and the earliest free flops at 232 ps.
+
+The picture below shows tree 3: trunk buffers in red, gate taps in orange,
+clock gates in green, local tree buffers in blue and the macro clock
+buffers in purple over the macros (grey). Legalization moved several trunk
+buffers up to about 20 um off the trunk line, where the rows were full.
+
+.. image:: cts_tree3.png
+   :width: 100%
+
+3 Timing repair
+===============
+
+On tree 1, ``repair_timing -setup`` took the slow-corner WNS from -413 ps to
+-195 ps in 300 passes (7 minutes, 279 cells resized, 21 buffers), and its
+last gasp phase then ran for over ten minutes without a report, so it is
+now skipped. Hold repair at both corners found 8,369 endpoints at -161 ps
+and had not finished its first pass after ten minutes: each endpoint
+recomputes the worst slack of the design. The routed database was therefore
+built from tree 3 with both repairs left out, and its hold misses are open.
+
+4 Not done
+==========
+
+The skew of tree 3 misses the 80 ps limit. The trunk buffers are not fixed
+before legalization, and no room is kept for them. No trim buffers were inserted
+on the early free branches, and the clock slew at the typical corner was
+not measured in the flow. The gated branches carry a tree below each gate,
+which the block specification (section 8.2) rules out. With the gates split
+by slice a copy drives up to 76 flops spread over its slice, and no run was
+made with the gates driving their flops directly.

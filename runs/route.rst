@@ -1,0 +1,106 @@
+.. ===========================================================================
+.. route.rst
+.. Routing, fill and GDS of lsq
+.. ===========================================================================
+
+=========================
+Routing, fill and the GDS
+=========================
+
+1 Design
+========
+
+``flow/route.tcl`` routes the database of the clock tree stage (tree 3 of
+the clock tree record, 100,874 instances) on M2 to M7, with the clock on M4
+to M7, and leaves M8 and M9 to the power grid. Global routing keeps part of
+each layer's tracks in reserve, more on the lower layers, which carry the
+pin access of the dense rows. The table below gives the adjustments.
+
+=====  ==========
+Layer  Adjustment
+=====  ==========
+M2     0.30
+M3     0.25
+M4     0.15
+M5     0.15
+M6     0.10
+M7     0.10
+=====  ==========
+
+``flow/final.tcl`` then removes dead drivers, places fill cells and writes
+``6_final.odb``, ``6_final.def`` and ``6_final.v``. The GDS is streamed by
+KLayout through a run-time copy of the kit's technology file whose LEF
+paths count from the DEF's folder, with the kit's layer map (pins on
+datatype 251) and the macro's cell left empty, since the kit ships no
+layout for it.
+
+2 Global route
+==============
+
+Global routing needed seven extra iterations to clear its first overflow
+and ended with none, in 3 minutes. The tool's final report is below::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              591286        343422           58.08%             0 /  0 /  0
+    M3              979183        554686           56.65%             0 /  0 /  0
+    M4             1688477        837419           49.60%             0 /  0 /  0
+    M5              824690        271974           32.98%             0 /  0 /  0
+    M6              710145        214659           30.23%             0 /  0 /  0
+    M7              689961         85291           12.36%             0 /  0 /  0
+    Total          5483742       2307451           42.08%             0 /  0 /  0
+
+    [INFO GRT-0018] Total wirelength: 1449619 um
+
+The slack with global route parasitics, before any timing repair, is given
+below.
+
+=============  ===========  ===========  ===========  ===========
+Corner         Setup WNS    Setup TNS    Hold WNS     Hold TNS
+=============  ===========  ===========  ===========  ===========
+Slow (SS)      -395.4 ps    -133.6 ns    -75.0 ps     -16.4 ns
+Fast (FF)      226.0 ps     0            -56.1 ps     -21.5 ns
+=============  ===========  ===========  ===========  ===========
+
+``check_antennas`` found no violation, as expected on a kit whose
+technology LEF has no antenna rules, so no repair was needed.
+
+3 Detailed route
+================
+
+The first pass of the detailed router took 57 minutes on 8 threads and
+left 306,778 violations, most of them on M4 and M2. Its report is below
+(columns M1 to M7 with the cut layers between them)::
+
+    [INFO DRT-0199]   Number of violations = 306778.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0  12436      0  14325      0    345      0     96      0
+    EOL                  0   7456      0   4855      0   4006      0   2139      0    186      0     18
+    Metal Spacing      819   4623      0   5413      0   8652      0   1628      0   1584      0     33
+    Short                0  20172   1160   9431    608  60929   1154   2503    173    740     41     55
+    eolKeepOut           0  31002      0  15764      0  67700      0  12271      0    934      0     57
+    Total wire length = 1304506 um.
+
+The later passes had not ended when this record was written, so the
+routed database, the fill, the GDS and the sign-off run are still to come.
+Global routing saw M4 at half its capacity, so its adjustments on M4 and
+M2 do not reflect what the detailed router can use next to the dense rows.
+Judged at global route, a next run should reserve more of M2 and M4.
+
+4 Dead drivers on the scan outputs
+==================================
+
+A shift simulation of the tree-stage netlist gave unknown values on every
+scan output. The chains themselves were whole, 702 or 703 flops and 52 in
+the APB chain, but each output had two drivers in the written Verilog::
+
+     BUFx2_ASAP7_75t_L _163193_ (.A(net51),
+        .Y(scan_out_o[3]));
+     ...
+     assign scan_out_o[3] = \scan_out_o[3]2342 ;
+
+Synthesis had put a buffer between each scan output and its tie cell. Scan
+stitching moves the port to the end of its chain and removes the tie cell
+only when it drives the port directly, so the buffer stayed, driving a net
+named after the port. ``flow/final.tcl`` now removes every buffer and tie
+that drives nothing, with its net, before fill: 16 buffers and 16 ties.
+With them gone all 16 chains shift in simulation.
