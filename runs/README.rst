@@ -10,8 +10,9 @@ lsq layout runs
 1 Runs
 ======
 
-Every run is on ASAP7 with 32 load queue entries, from the netlist of the
-placement record (``notes_flow.md``). Slack is at the slow corner (SS) for
+Every run is on ASAP7, with 32 load queue entries unless the table says
+48. The clock tree and routing runs start from the placement ``place``,
+whose RTL came before the re-pipelining of the RTL timing record. Slack is at the slow corner (SS) for
 setup and at the fast corner (FF) for hold, with the parasitics of the
 stage: placement estimates up to the clock tree, global route estimates at
 global route. Area is that of the standard cells and macros, without taps
@@ -20,7 +21,11 @@ and fill. The table below lists the runs.
 =================  ==============  =========  =========  =========  ========  =======  ==========
 Run                Stage reached   WNS, ps    TNS, ns    Hold, ps   Overflow  DRC      Area, um2
 =================  ==============  =========  =========  =========  ========  =======  ==========
+synth, 48          synthesis       not run    not run    not run    not run   not run  15,023
+place, 48          placement       -622.6     -816.1     not run    not run   not run  not kept
 place              placement       -328.4     -28.6      not run    not run   not run  14,395
+r1 to r8           placement       see below  see below  not run    not run   not run  see below
+r6 (RTL kept)      placement       -72.1      -0.6       not run    not run   not run  14,006
 cts, tree 1        clock tree      -410.3     -91.7      -161.4     not run   not run  14,970
 cts, tree 2        clock tree      -382.8     -62.4      -166.9     not run   not run  not kept
 cts, tree 3        clock tree      -376.5     -71.5      -54.3      not run   not run  15,004
@@ -33,9 +38,12 @@ route              detailed, 1st   not timed  not timed  not timed  0         30
 
 The records below give the cause and the fix behind each decision.
 
-==============  ==========================================================
-Record          Content
-==============  ==========================================================
-``cts.rst``     trunk, gate taps, split clock gates, macro clock buffers
-``route.rst``   global and detailed routing, dead drivers, GDS
-==============  ==========================================================
+========================  ================================================
+Record                    Content
+========================  ================================================
+``notes_flow.md``         constraints, synthesis, floorplan, power grid
+``trial_synthesis.rst``   cell count at 48 entries, choice of 32
+``rtl_timing.rst``        re-pipelining of the RTL, runs r1 to r8
+``cts.rst``               trunk, gate taps, split clock gates, macro clocks
+``route.rst``             global and detailed routing, dead drivers, GDS
+========================  ================================================
