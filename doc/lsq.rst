@@ -204,10 +204,10 @@ Cycle  Load port                 Store address port        Store data port      
                                  waiting flush replaced    loads accepted at      correct
                                  when this one is older    *a* + 1 or later
 4      read data, select,                                                         drain register
-       correct                                                                    presented, entry
+       register as read                                                           presented, entry
                                                                                   freed at the transfer
-5      byte merge, result
-       status
+5      correct, byte merge,
+       result status
 6      result presented on
        ``fwdP``
 =====  ========================  ========================  =====================  =====================
@@ -250,8 +250,11 @@ cycle. The specification's goals on these figures are at least 3, 2, 2 and
 
 ``LQ_ENTRIES`` in ``lsq_pkg`` sets the number of load queue entries. It is
 planned at 48 and may lie between 32 and 64, while the load window stays at
-128 IDs. The trial synthesis fixes it from the cell count.
-LQ_ENTRIES is set to 48 pending the trial synthesis.
+128 IDs. The trial synthesis fixes it from the cell count. At 48 entries
+the block synthesized to 107,529 cells, and each entry costs about 1,500
+cells, so no depth in the range comes near the planned 51,000 cells.
+``LQ_ENTRIES`` is set to 32, the nearest, which gives 85,840 cells at
+synthesis (the trial synthesis record in runs/).
 
 Each entry adds about 80 scan flops (29 um2) and its two store address
 comparators. Across the range of 32 to 64 the flops alone move by about
