@@ -228,12 +228,19 @@ module lsq
   logic [LOAD_PORTS-1:0]                  ld_hit;
   logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]  ld_hit_entry;
   logic [LOAD_PORTS-1:0]                  ld_discard;
-  logic [LQ_ENTRIES-1:0]                  lq_valid;
+  logic [LQ_ENTRIES-1:0]                  lq_free;
   logic [LQ_ENTRIES-1:0]                  lq_freeing;
   logic [LOAD_PORTS-1:0]                  ld_bound;
   logic [LOAD_PORTS-1:0]                  ld_new;
   logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]  ld_bind;
+  logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]  ld_write;
   logic [LOAD_PORTS-1:0][LQ_INDEX_W-1:0]  ld_index;
+  logic [LOAD_PORTS-1:0]                  y_found;
+  logic [LOAD_PORTS-1:0][SQ_INDEX_W-1:0]  y_index;
+  logic [LOAD_PORTS-1:0][MASK_W-1:0]      y_mask;
+  logic [LOAD_PORTS-1:0]                  y_data_valid;
+  logic [LOAD_PORTS-1:0][ID_W-1:0]        y_id;
+  logic [LOAD_PORTS-1:0][MASK_W-1:0]      covered;
   logic [LOAD_PORTS-1:0]                  result_performed;
   logic [LOAD_PORTS-1:0][MASK_W-1:0]      result_forwarded;
   logic [LOAD_PORTS-1:0][ID_W-1:0]        result_source;
@@ -257,12 +264,17 @@ module lsq
     .ld_hit_o           (ld_hit),
     .ld_hit_entry_o     (ld_hit_entry),
     .ld_discard_o       (ld_discard),
-    .valid_o            (lq_valid),
+    .free_o             (lq_free),
     .freeing_o          (lq_freeing),
     .ld_bound_i         (ld_bound),
     .ld_new_i           (ld_new),
     .ld_bind_i          (ld_bind),
+    .ld_write_i         (ld_write),
     .ld_index_i         (ld_index),
+    .y_found_i          (y_found),
+    .y_mask_i           (y_mask),
+    .y_data_valid_i     (y_data_valid),
+    .covered_i          (covered),
     .result_performed_i (result_performed),
     .result_forwarded_i (result_forwarded),
     .result_source_i    (result_source),
@@ -290,11 +302,12 @@ module lsq
     .ld_hit_i       (ld_hit),
     .ld_hit_entry_i (ld_hit_entry),
     .ret_load_i     (ret_load_q),
-    .lq_valid_i     (lq_valid),
+    .lq_free_i      (lq_free),
     .lq_freeing_i   (lq_freeing),
     .ld_bound_o     (ld_bound),
     .ld_new_o       (ld_new),
     .ld_bind_o      (ld_bind),
+    .ld_write_o     (ld_write),
     .ld_index_o     (ld_index),
     .st_accepted_i  (sta_accepted),
     .st_discard_i   (st_discard),
@@ -311,12 +324,6 @@ module lsq
   // Store queue
   // ==========================================================================
 
-  logic [LOAD_PORTS-1:0]                  y_found;
-  logic [LOAD_PORTS-1:0][SQ_INDEX_W-1:0]  y_index;
-  logic [LOAD_PORTS-1:0][MASK_W-1:0]      y_mask;
-  logic [LOAD_PORTS-1:0]                  y_data_valid;
-  logic [LOAD_PORTS-1:0][ID_W-1:0]        y_id;
-  logic [LOAD_PORTS-1:0][MASK_W-1:0]      covered;
   logic [STORE_PORTS-1:0]                 sd_found;
   logic [STORE_PORTS-1:0][SQ_INDEX_W-1:0] sd_index;
   logic [STORE_PORTS-1:0][MASK_W-1:0]     sd_mask;

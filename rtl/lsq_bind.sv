@@ -17,11 +17,12 @@ module lsq_bind
   input  logic [LOAD_PORTS-1:0]                     ld_hit_i,
   input  logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]     ld_hit_entry_i,
   input  logic [ID_W-1:0]                           ret_load_i,
-  input  logic [LQ_ENTRIES-1:0]                     lq_valid_i,
+  input  logic [LQ_ENTRIES-1:0]                     lq_free_i,
   input  logic [LQ_ENTRIES-1:0]                     lq_freeing_i,
   output logic [LOAD_PORTS-1:0]                     ld_bound_o,
   output logic [LOAD_PORTS-1:0]                     ld_new_o,
   output logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]     ld_bind_o,
+  output logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]     ld_write_o,
   output logic [LOAD_PORTS-1:0][LQ_INDEX_W-1:0]     ld_index_o,
 
   // Stores in cycle 1
@@ -56,7 +57,7 @@ module lsq_bind
   logic [LOAD_PORTS-1:0][LQ_INDEX_W-1:0] hit_index;
   logic [LOAD_PORTS-1:0][LQ_INDEX_W-1:0] pick_index;
 
-  assign lq_free = ~lq_valid_i;
+  assign lq_free = lq_free_i;
 
   // Lowest, second lowest and highest free entries
   assign lq_lowest  = lq_free & ~lq_below(lq_free);
@@ -127,6 +128,36 @@ module lsq_bind
       ld_pick[2]    = lq_lowest;
       pick_index[2] = lowest_index;
     end
+  end
+
+  // Each entry's field data is chosen from the port that binds it, decided
+  // without the take chain. With three or more free entries the picks are
+  // distinct. With one, only the oldest load can take it. With two, port 0
+  // takes the lowest whenever it needs an entry, and port 1 the highest
+  // unless port 0 took one and port 1's load is not the oldest. Port 2 takes
+  // whichever of the two the others leave.
+  logic                  free_three;
+  logic                  free_two;
+  logic                  free_one;
+  logic                  high_taken;
+
+  assign free_three = lq_has[3];
+  assign free_two   = lq_has[2] & !lq_has[3];
+  assign free_one   = lq_has[1] & !lq_has[2];
+  assign high_taken = ld_need[1] & (!ld_need[0] | ld_oldest[1]);
+
+  always_comb begin
+    ld_write_o[0] = ld_hit_entry_i[0]
+                  | ({LQ_ENTRIES{free_three | (free_two & ld_need[0]) | (free_one & ld_oldest[0])}}
+                     & lq_lowest);
+    ld_write_o[1] = ld_hit_entry_i[1]
+                  | ({LQ_ENTRIES{free_three | (free_two & high_taken) | (free_one & ld_oldest[1])}}
+                     & lq_highest);
+    ld_write_o[2] = ld_hit_entry_i[2]
+                  | ({LQ_ENTRIES{free_three}} & lq_second)
+                  | ({LQ_ENTRIES{free_two & !ld_need[0]}} & lq_lowest)
+                  | ({LQ_ENTRIES{free_two & !high_taken}} & lq_highest)
+                  | ({LQ_ENTRIES{free_one & ld_oldest[2]}} & lq_lowest);
   end
 
   always_comb begin

@@ -19,14 +19,21 @@ module lsq_lq
   output logic [LOAD_PORTS-1:0]                   ld_hit_o,
   output logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]   ld_hit_entry_o,
   output logic [LOAD_PORTS-1:0]                   ld_discard_o,
-  output logic [LQ_ENTRIES-1:0]                   valid_o,
+  output logic [LQ_ENTRIES-1:0]                   free_o,
   output logic [LQ_ENTRIES-1:0]                   freeing_o,
 
   // Binding decided in cycle 1
   input  logic [LOAD_PORTS-1:0]                   ld_bound_i,
   input  logic [LOAD_PORTS-1:0]                   ld_new_i,
   input  logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]   ld_bind_i,
+  input  logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]   ld_write_i,
   input  logic [LOAD_PORTS-1:0][LQ_INDEX_W-1:0]   ld_index_i,
+
+  // Store queue search of the loads in cycle 2
+  input  logic [LOAD_PORTS-1:0]                   y_found_i,
+  input  logic [LOAD_PORTS-1:0][MASK_W-1:0]       y_mask_i,
+  input  logic [LOAD_PORTS-1:0]                   y_data_valid_i,
+  input  logic [LOAD_PORTS-1:0][MASK_W-1:0]       covered_i,
 
   // Search results of the loads in cycle 2
   input  logic [LOAD_PORTS-1:0]                   result_performed_i,
@@ -59,6 +66,7 @@ module lsq_lq
   // ==========================================================================
 
   logic [LQ_ENTRIES-1:0]             valid_q;
+  logic [LQ_ENTRIES-1:0]             free_q;
   logic [LQ_ENTRIES-1:0]             performed_q;
   logic [LQ_ENTRIES-1:0][ADDR_W-1:0] addr_q;
   logic [LQ_ENTRIES-1:0][MASK_W-1:0] mask_q;
@@ -102,7 +110,7 @@ module lsq_lq
   // Flush register and its copy one edge later
   logic                   flush_valid_q;
   logic [ID_W-1:0]        flush_id_q;
-  logic [LQ_ENTRIES-1:0]  flush_entry_q;
+  logic [LQ_INDEX_W-1:0]  flush_index_q;
   logic [STORE_PORTS-1:0] flush_by_q;
   logic                   seen_valid_q;
   logic                   seen_ready_q;
@@ -115,7 +123,6 @@ module lsq_lq
   assign flush_done_o     = flush_done;
   assign flush_id_o       = seen_id_q;
   assign flush_boundary_o = seen_boundary_q;
-  assign valid_o          = valid_q;
 
   // ==========================================================================
   // Age between entries
@@ -193,14 +200,19 @@ module lsq_lq
 
   assign freeing_o = retired | squashed;
 
-  // Valid and performed bits
+  // Valid and performed bits. The free entries are kept in a register of
+  // their own for the bind logic, which keeps that register's fanout small.
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
       valid_q <= '0;
+      free_q  <= '1;
     end else begin
       valid_q <= bind_any | (valid_q & ~retired & ~squashed);
+      free_q  <= ~(bind_any | (valid_q & ~retired & ~squashed));
     end
   end
+
+  assign free_o = free_q;
 
   always_ff @(posedge clk_i) begin
     for (int e = 0; e < LQ_ENTRIES; e++) begin
@@ -231,10 +243,10 @@ module lsq_lq
       write_forwarded = '0;
       write_source    = '0;
       for (int p = 0; p < LOAD_PORTS; p++) begin
-        write_addr      = write_addr | ({ADDR_W{ld_bind_i[p][e]}} & ld_addr_i[p]);
-        write_mask      = write_mask | ({MASK_W{ld_bind_i[p][e]}} & ld_mask_i[p]);
-        write_id        = write_id | ({ID_W{ld_bind_i[p][e]}} & ld_id_i[p]);
-        write_boundary  = write_boundary | ({ID_W{ld_bind_i[p][e]}} & ld_boundary_i[p]);
+        write_addr      = write_addr | ({ADDR_W{ld_write_i[p][e]}} & ld_addr_i[p]);
+        write_mask      = write_mask | ({MASK_W{ld_write_i[p][e]}} & ld_mask_i[p]);
+        write_id        = write_id | ({ID_W{ld_write_i[p][e]}} & ld_id_i[p]);
+        write_boundary  = write_boundary | ({ID_W{ld_write_i[p][e]}} & ld_boundary_i[p]);
         write_forwarded = write_forwarded | ({MASK_W{result_at[p][e]}} & result_forwarded_i[p]);
         write_source    = write_source | ({ID_W{result_at[p][e]}} & result_source_i[p]);
       end
@@ -469,7 +481,11 @@ module lsq_lq
   logic [ID_W-1:0]                        settled_id;
   logic [STORE_PORTS-1:0]                 settled_by;
 
-  assign flush_entry = flush_entry_q;
+  always_comb begin
+    for (int e = 0; e < LQ_ENTRIES; e++) begin
+      flush_entry[e] = flush_valid_q & (flush_index_q == LQ_INDEX_W'(e));
+    end
+  end
   assign contender   = settled_q | flush_entry;
   assign alive       = valid_q & ~squashed;
 
@@ -501,7 +517,6 @@ module lsq_lq
   logic [LOAD_PORTS-1:0][STORE_PORTS-1:0] searched_by;
   logic [LOAD_PORTS-1:0]                  searched_offends;
   logic [LOAD_PORTS-1:0]                  searched_take;
-  logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]  searched_entry;
 
   always_comb begin
     for (int p = 0; p < LOAD_PORTS; p++) begin
@@ -516,9 +531,6 @@ module lsq_lq
                           & alive[searched_index_q[p]] & (from_cache | from_older);
       end
       searched_offends[p] = |searched_by[p];
-      for (int e = 0; e < LQ_ENTRIES; e++) begin
-        searched_entry[p][e] = searched_index_q[p] == LQ_INDEX_W'(e);
-      end
     end
   end
 
@@ -550,7 +562,7 @@ module lsq_lq
   logic [LOAD_PORTS-1:0]                  bound_first;
   logic [LOAD_PORTS-1:0][LOAD_PORTS-1:0]  bound_ahead;
   logic [LOAD_PORTS-1:0]                  bound_take;
-  logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]  bound_entry;
+  logic [LOAD_PORTS-1:0]                  bound_clean;
 
   always_comb begin
     for (int p = 0; p < LOAD_PORTS; p++) begin
@@ -569,18 +581,24 @@ module lsq_lq
                        & (!searched_offends[r] | older(bound_id_q[p], searched_id_q[r]));
         bound_ahead[p][r] = !bound_hit[r] | bound_cross_q[p][r];
       end
-      for (int e = 0; e < LQ_ENTRIES; e++) begin
-        bound_entry[p][e] = bound_index_q[p] == LQ_INDEX_W'(e);
-      end
+    end
+  end
+
+  // The search result is formed here from the store queue outputs as well
+  // as in the forward port, which sits by its macros, far from this select.
+  always_comb begin
+    for (int p = 0; p < LOAD_PORTS; p++) begin
+      bound_clean[p] = !(y_found_i[p]
+                         & ((|(bound_mask_q[p] & covered_i[p] & ~y_mask_i[p])) | !y_data_valid_i[p]));
     end
   end
 
   always_comb begin
     for (int p = 0; p < LOAD_PORTS; p++) begin
-      bound_take[p] = result_performed_i[p] & bound_first[p];
+      bound_take[p] = bound_clean[p] & bound_first[p];
       for (int r = 0; r < LOAD_PORTS; r++) begin
         if (r != p) begin
-          bound_take[p] = bound_take[p] & (!result_performed_i[r] | bound_ahead[p][r]);
+          bound_take[p] = bound_take[p] & (!bound_clean[r] | bound_ahead[p][r]);
         end
       end
     end
@@ -590,7 +608,7 @@ module lsq_lq
   // cycle 2 goes first, then a load in cycle 3, then the settled winner.
   logic                   take_new;
   logic [ID_W-1:0]        new_id;
-  logic [LQ_ENTRIES-1:0]  new_entry;
+  logic [LQ_INDEX_W-1:0]  new_index;
   logic [STORE_PORTS-1:0] new_by;
 
   always_comb begin
@@ -600,13 +618,13 @@ module lsq_lq
     settled_take = bound_none & !(|searched_take);
     take_new     = (|bound_take) | (|searched_take) | (settled_any & !settled_is_flush);
     new_id       = {ID_W{settled_take}} & settled_id;
-    new_entry    = {LQ_ENTRIES{settled_take}} & oldest;
+    new_index    = {LQ_INDEX_W{settled_take}} & encode(oldest);
     new_by       = {STORE_PORTS{settled_take}} & settled_by;
     for (int p = 0; p < LOAD_PORTS; p++) begin
       new_id       = new_id | ({ID_W{bound_none & searched_take[p]}} & searched_id_q[p])
                             | ({ID_W{bound_take[p]}} & bound_id_q[p]);
-      new_entry    = new_entry | ({LQ_ENTRIES{bound_none & searched_take[p]}} & searched_entry[p])
-                               | ({LQ_ENTRIES{bound_take[p]}} & bound_entry[p]);
+      new_index    = new_index | ({LQ_INDEX_W{bound_none & searched_take[p]}} & searched_index_q[p])
+                               | ({LQ_INDEX_W{bound_take[p]}} & bound_index_q[p]);
       new_by       = new_by | ({STORE_PORTS{bound_none & searched_take[p]}} & searched_by[p])
                            | ({STORE_PORTS{bound_take[p]}} & bound_by[p]);
     end
@@ -634,19 +652,9 @@ module lsq_lq
   );
 
   always_ff @(posedge flush_clk) begin
-    flush_id_q       <= new_id;
-    flush_by_q       <= new_by;
-  end
-
-  // The entry of the waiting flush, empty while none waits
-  always_ff @(posedge clk_i) begin
-    if (!rst_ni) begin
-      flush_entry_q <= '0;
-    end else if (take_new) begin
-      flush_entry_q <= new_entry;
-    end else if (flush_ready_i) begin
-      flush_entry_q <= '0;
-    end
+    flush_id_q    <= new_id;
+    flush_index_q <= new_index;
+    flush_by_q    <= new_by;
   end
 
   assign flush_valid_o                                  = flush_valid_q;
@@ -670,16 +678,24 @@ module lsq_lq
   // before the transfer.
   logic [ID_W-1:0] flush_boundary;
 
-  always_comb begin
-    flush_boundary = '0;
-    for (int e = 0; e < LQ_ENTRIES; e++) begin
-      flush_boundary = flush_boundary | ({ID_W{flush_entry_q[e]}} & boundary_q[e]);
-    end
-  end
+  assign flush_boundary = boundary_q[flush_index_q];
 
   always_ff @(posedge clk_i) begin
     seen_id_q       <= flush_id_q;
     seen_boundary_q <= flush_boundary;
   end
+
+  // ==========================================================================
+  // One-hot to index
+  // ==========================================================================
+
+  function automatic logic [LQ_INDEX_W-1:0] encode(input logic [LQ_ENTRIES-1:0] onehot);
+    logic [LQ_INDEX_W-1:0] index;
+    index = '0;
+    for (int e = 0; e < LQ_ENTRIES; e++) begin
+      index = index | ({LQ_INDEX_W{onehot[e]}} & LQ_INDEX_W'(e));
+    end
+    return index;
+  endfunction
 
 endmodule

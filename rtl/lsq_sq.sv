@@ -245,19 +245,16 @@ module lsq_sq
 
   logic [LOAD_PORTS-1:0][SQ_ENTRIES-1:0] candidate;
   logic [LOAD_PORTS-1:0][SQ_ENTRIES-1:0] youngest;
-  logic [LOAD_PORTS-1:0][MASK_W-1:0]     covered;
 
   // The search runs whether or not a load was accepted, and only the found
   // flag takes the acceptance, because every other result is read under it.
   always_comb begin
     for (int p = 0; p < LOAD_PORTS; p++) begin
-      covered[p] = '0;
       for (int e = 0; e < SQ_ENTRIES; e++) begin
         candidate[p][e] = valid_q[e]
                         & (addr_q[e] == ld_addr_i[p])
                         & (|(mask_q[e] & ld_mask_i[p]))
                         & older(id_q[e], ld_boundary_i[p]);
-        covered[p]      = covered[p] | ({MASK_W{candidate[p][e]}} & mask_q[e]);
       end
     end
   end
@@ -276,9 +273,10 @@ module lsq_sq
     end
   end
 
-  // The youngest older store is registered as a one-hot vector, and its
-  // fields are read in cycle 2. Its entry cannot bind again before then, and
-  // its data-valid bit in cycle 2 includes the write of the cycle 1 edge.
+  // The candidates and the youngest of them are registered, and their
+  // fields are read in cycle 2. Their entries cannot bind again before then,
+  // and the data-valid bit in cycle 2 includes the write of the cycle 1 edge.
+  logic [LOAD_PORTS-1:0][SQ_ENTRIES-1:0] candidate_q;
   logic [LOAD_PORTS-1:0][SQ_ENTRIES-1:0] youngest_q;
 
   always_ff @(posedge clk_i) begin
@@ -292,12 +290,12 @@ module lsq_sq
   end
 
   always_ff @(posedge clk_i) begin
-    youngest_q <= youngest;
-    covered_o  <= covered;
+    candidate_q <= candidate;
+    youngest_q  <= youngest;
   end
 
   // ==========================================================================
-  // Youngest older store fields, cycle 2
+  // Youngest older store fields and coverage, cycle 2
   // ==========================================================================
 
   always_comb begin
@@ -306,7 +304,9 @@ module lsq_sq
       y_mask_o[p]       = '0;
       y_data_valid_o[p] = 1'b0;
       y_id_o[p]         = '0;
+      covered_o[p]      = '0;
       for (int e = 0; e < SQ_ENTRIES; e++) begin
+        covered_o[p]      = covered_o[p] | ({MASK_W{candidate_q[p][e]}} & mask_q[e]);
         y_index_o[p]      = y_index_o[p] | ({SQ_INDEX_W{youngest_q[p][e]}} & SQ_INDEX_W'(e));
         y_mask_o[p]       = y_mask_o[p] | ({MASK_W{youngest_q[p][e]}} & mask_q[e]);
         y_data_valid_o[p] = y_data_valid_o[p] | (youngest_q[p][e] & data_valid_q[e]);
