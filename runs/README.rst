@@ -24,8 +24,9 @@ Run                Stage reached   WNS, ps    TNS, ns    Hold, ps   Overflow  DR
 synth, 48          synthesis       not run    not run    not run    not run   not run  15,023
 place, 48          placement       -622.6     -816.1     not run    not run   not run  not kept
 place              placement       -328.4     -28.6      not run    not run   not run  14,395
-r1 to r8           placement       see below  see below  not run    not run   not run  see below
-r6 (RTL kept)      placement       -72.1      -0.6       not run    not run   not run  14,006
+r1 to r9           placement       see below  see below  not run    not run   not run  see below
+r6                 placement       -72.1      -0.6       not run    not run   not run  14,006
+r9 (RTL kept)      placement       -45.5      -0.3       not run    not run   not run  14,107
 cts, tree 1        clock tree      -410.3     -91.7      -161.4     not run   not run  14,970
 cts, tree 2        clock tree      -382.8     -62.4      -166.9     not run   not run  not kept
 cts, tree 3        clock tree      -376.5     -71.5      -54.3      not run   not run  15,004
@@ -43,7 +44,7 @@ Record                    Content
 ========================  ================================================
 ``notes_flow.md``         constraints, synthesis, floorplan, power grid
 ``trial_synthesis.rst``   cell count at 48 entries, choice of 32
-``rtl_timing.rst``        re-pipelining of the RTL, runs r1 to r8
+``rtl_timing.rst``        re-pipelining of the RTL, runs r1 to r9
 ``cts.rst``               trunk, gate taps, split clock gates, macro clocks
 ``route.rst``             global and detailed routing, dead drivers, GDS
 ========================  ================================================

@@ -61,15 +61,21 @@ r5   -83.3      -1.0       92,793     store queue valid bits to the age matrix
 r6   -72.1      -0.6       92,027     load address to the covered-bytes register
 r7   -137.2     -1.4       92,501     search register to the covered-bytes register
 r8   -149.7     -7.1       91,942     youngest older store to the flush entry
+r9   -45.5      -0.3       92,833     ``fwd2_ready_i`` to the result queue tail
 ===  =========  =========  =========  ================================================
 
 Runs r7 and r8 changed the search and flush logic further and came out
-worse, so the RTL of r6 was kept.
+worse. Run r9 chose each entry's fields from the port that binds it
+without the take chain, registered the store queue candidates and the
+youngest of them for cycle 2, kept the load queue's free entries in a
+register of their own with a small fanout, and formed the search result
+beside the load queue as well as in the forward port. Its RTL is the one
+kept.
 
-4 Worst path of r6
-==================
+4 Worst paths
+==============
 
-The worst path of r6 runs from a load address register through the
+The worst path of r6 ran from a load address register through the
 store-queue address compare to the register of bytes covered by older
 stores::
 
@@ -83,5 +89,19 @@ stores::
           24.4 1157.5 ^ covered[10]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
 
 Four buffers fan the load address out to the 32 entry comparators before
-any compare starts. The remaining 13 ps over the 5% limit of -59 ps are
-open.
+any compare starts. In r9 the worst path starts at the forward port's
+ready input, which arrives 590 ps into the cycle and pops the result
+queue, and crosses the strip from the pin to the forward unit::
+
+    Startpoint: fwd2_ready_i (input port clocked by core_clk)
+    Endpoint: g_fwd[2].u_fwd.tail_q[1]$_SDFFE_PN0P_
+            590.0  590.0 v input external delay
+       3   83.2  728.2 v wire2949/Y (BUFx16f_ASAP7_75t_L)
+       1   97.5  825.7 ^ _122580_/Y (NOR2x1_ASAP7_75t_L)
+       5   36.6  977.2 ^ wire1971/Y (BUFx6f_ASAP7_75t_L)
+       1   35.0 1162.3 v _122602_/Y (OA211x2_ASAP7_75t_SL)
+            0.0 1162.3 v g_fwd[2].u_fwd.tail_q[1]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L)
+
+A ready input of an output port must act in its own cycle, so it is the
+one input that is not registered on entry. Placing the forward unit's
+queue control under its pins is the next step for this path.

@@ -31,6 +31,9 @@ Closed:
   both pass; each review fix turned off gives a counterexample).
 - The full-size RTL at `LQ_ENTRIES` = 32, the reference model and the
   twelve-run testbench: `signoff run --only lock,design,bench` passes.
+- Placed timing at the slow corner, with scan flops, clock gates, OCV and
+  uncertainty, within 5% of the period: WNS -45.5 ps. The worst path runs
+  from the `fwd2_ready_i` pin to the forward unit's result queue.
 - Constraints for the `func` and `shift` modes; `signoff run --early` on
   the placed database passes in both modes.
 - The flow through placement on the designed floorplan, with scan chains
@@ -64,7 +67,7 @@ Weaknesses known and left as they are:
 
 ## Targets and measured results
 
-The figures below come from the CI run of commit `43dd253` (placement,
+The figures below come from the CI run of commit `cc3bd48` (placement,
 testbench, mutants) unless the run column names another; `runs/README.rst`
 has every run. Placement figures use placement parasitics and are
 estimates of what sign-off will see. Figures that rest on the macros'
@@ -72,19 +75,19 @@ typical-only timing view are estimates too.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | WNS -72.1 ps, TNS -0.55 ns after placement | `place` | no |
-| placed timing within 5% of the period | WNS >= -59 ps | -72.1 ps | `place` | no |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | WNS -45.5 ps, TNS -0.30 ns after placement | `place` | no |
+| placed timing within 5% of the period | WNS >= -59 ps | -45.5 ps | `place` | yes |
 | hold at SS and FF | slack >= 0 | not run on this RTL | | open |
 | load lookups per cycle | >= 3 | 3.000 | bench `test=workload` | yes |
 | store addresses per cycle | >= 2 | 2.000 | bench `test=workload` | yes |
 | store data per cycle | >= 2 | 2.000 | bench `test=workload` | yes |
 | drains per cycle | >= 1 | 1.000 | bench `test=workload` | yes |
 | forward latency | <= 6 cycles | 6 in every run | bench, all runs | yes |
-| cells | about 51,000 planned, 102,000 ceiling | 85,840 synthesized, 92,027 placed with 3,863 taps, at `LQ_ENTRIES` = 32 | `synth`, `place` | over plan |
+| cells | about 51,000 planned, 102,000 ceiling | 86,779 synthesized, 92,833 placed with 3,880 taps, at `LQ_ENTRIES` = 32 | `synth`, `place` | over plan |
 | outline | 4:1, long edges north and south | core 332.6 x 83.2 um, 4.0:1 | `floorplan` | yes |
 | starting utilization | 50% | 50% at floorplan, 52.7% after placement | `place` | yes |
 | signal and power layers | M1 to M7 signals, M8 and M9 power | signals only on M2 to M7, straps on M8 and M9, supply pins on M9 | `check-floorplan` | yes (placement) |
-| SLVT share | <= 28% of cells | 16.4% of standard cells | `place` | yes (placement) |
+| SLVT share | <= 28% of cells | 16.5% of standard cells | `place` | yes (placement) |
 | insertion delay, skew | <= 350 ps, <= 80 ps | 232 to 341 ps, 109 ps, on the RTL before re-pipelining | `cts, tree 3` | no |
 | hold buffers | < 10% of cell area | not run | | open |
 | static IR drop | <= 3% per rail at 1.5 mW a macro | not run | | open |
