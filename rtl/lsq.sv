@@ -238,9 +238,8 @@ module lsq
   logic [LOAD_PORTS-1:0]                  y_found;
   logic [LOAD_PORTS-1:0][SQ_INDEX_W-1:0]  y_index;
   logic [LOAD_PORTS-1:0][MASK_W-1:0]      y_mask;
-  logic [LOAD_PORTS-1:0]                  y_data_valid;
+  logic [LOAD_PORTS-1:0]                  y_blocked;
   logic [LOAD_PORTS-1:0][ID_W-1:0]        y_id;
-  logic [LOAD_PORTS-1:0][MASK_W-1:0]      covered;
   logic [LOAD_PORTS-1:0]                  result_performed;
   logic [LOAD_PORTS-1:0][MASK_W-1:0]      result_forwarded;
   logic [LOAD_PORTS-1:0][ID_W-1:0]        result_source;
@@ -271,10 +270,7 @@ module lsq
     .ld_bind_i          (ld_bind),
     .ld_write_i         (ld_write),
     .ld_index_i         (ld_index),
-    .y_found_i          (y_found),
-    .y_mask_i           (y_mask),
-    .y_data_valid_i     (y_data_valid),
-    .covered_i          (covered),
+    .y_blocked_i        (y_blocked),
     .result_performed_i (result_performed),
     .result_forwarded_i (result_forwarded),
     .result_source_i    (result_source),
@@ -355,9 +351,8 @@ module lsq
     .y_found_o          (y_found),
     .y_index_o          (y_index),
     .y_mask_o           (y_mask),
-    .y_data_valid_o     (y_data_valid),
+    .y_blocked_o        (y_blocked),
     .y_id_o             (y_id),
-    .covered_o          (covered),
     .sd_id_i            (sd_id),
     .sd_found_o         (sd_found),
     .sd_index_o         (sd_index),
@@ -435,9 +430,8 @@ module lsq
       .y_found_i             (y_found[p]),
       .y_index_i             (y_index[p]),
       .y_mask_i              (y_mask[p]),
-      .y_data_valid_i        (y_data_valid[p]),
+      .y_blocked_i           (y_blocked[p]),
       .y_id_i                (y_id[p]),
-      .covered_i             (covered[p]),
       .performed_o           (result_performed[p]),
       .forwarded_o           (result_forwarded[p]),
       .source_o              (result_source[p]),

@@ -147,13 +147,13 @@ module lsq_bind
   assign high_taken = ld_need[1] & (!ld_need[0] | ld_oldest[1]);
 
   always_comb begin
-    ld_write_o[0] = ld_hit_entry_i[0]
+    ld_write_o[0] = ({LQ_ENTRIES{ld_accepted_i[0] & !ld_discard_i[0]}} & ld_hit_entry_i[0])
                   | ({LQ_ENTRIES{free_three | (free_two & ld_need[0]) | (free_one & ld_oldest[0])}}
                      & lq_lowest);
-    ld_write_o[1] = ld_hit_entry_i[1]
+    ld_write_o[1] = ({LQ_ENTRIES{ld_accepted_i[1] & !ld_discard_i[1]}} & ld_hit_entry_i[1])
                   | ({LQ_ENTRIES{free_three | (free_two & high_taken) | (free_one & ld_oldest[1])}}
                      & lq_highest);
-    ld_write_o[2] = ld_hit_entry_i[2]
+    ld_write_o[2] = ({LQ_ENTRIES{ld_accepted_i[2] & !ld_discard_i[2]}} & ld_hit_entry_i[2])
                   | ({LQ_ENTRIES{free_three}} & lq_second)
                   | ({LQ_ENTRIES{free_two & !ld_need[0]}} & lq_lowest)
                   | ({LQ_ENTRIES{free_two & !high_taken}} & lq_highest)

@@ -24,9 +24,8 @@ module lsq_fwd
   input  logic                            y_found_i,
   input  logic [SQ_INDEX_W-1:0]           y_index_i,
   input  logic [MASK_W-1:0]               y_mask_i,
-  input  logic                            y_data_valid_i,
+  input  logic                            y_blocked_i,
   input  logic [ID_W-1:0]                 y_id_i,
-  input  logic [MASK_W-1:0]               covered_i,
 
   // Search result for the load queue, cycle 2
   output logic                            performed_o,
@@ -80,12 +79,12 @@ module lsq_fwd
     s2_mask_q  <= mask_i;
   end
 
-  // A byte outside the youngest store's mask that an older store writes, or
-  // data not yet accepted, sends the load back.
-  assign replay_store = s2_bound_q & y_found_i
-                      & ((|(s2_mask_q & covered_i & ~y_mask_i)) | !y_data_valid_i);
+  // The forwarded bytes are formed without the replay decision, which
+  // clears them a cycle later. The load queue reads them only for a load
+  // that did not replay.
+  assign replay_store = s2_bound_q & y_blocked_i;
   assign forward      = s2_bound_q & y_found_i & !replay_store;
-  assign forwarded    = forward ? (s2_mask_q & y_mask_i) : '0;
+  assign forwarded    = (s2_bound_q & y_found_i) ? (s2_mask_q & y_mask_i) : '0;
 
   assign performed_o = !replay_store;
   assign forwarded_o = forwarded;
@@ -148,7 +147,7 @@ module lsq_fwd
   always_ff @(posedge clk_i) begin
     s4_replay_entry_q <= s3_replay_entry_q;
     s4_replay_store_q <= s3_replay_store_q;
-    s4_forwarded_q    <= s3_forwarded_q;
+    s4_forwarded_q    <= s3_replay_store_q ? '0 : s3_forwarded_q;
     s4_id_q           <= s3_id_q;
   end
 
@@ -260,9 +259,11 @@ module lsq_fwd
   logic [RESULT_PTR_W:0]                count_q;
   logic                                 out_open;
   logic                                 queue_empty;
-  logic                                 from_queue;
-  logic                                 to_queue;
   logic [ENTRY_W-1:0]                   out_next;
+  logic                                 valid_open;
+  logic [RESULT_PTR_W-1:0]              head_open;
+  logic [RESULT_PTR_W-1:0]              tail_open;
+  logic [RESULT_PTR_W-1:0]              tail_held;
   logic [RESULT_PTR_W:0]                count_open;
   logic [RESULT_PTR_W:0]                count_held;
   logic                                 out_data_clk;
@@ -272,11 +273,14 @@ module lsq_fwd
 
   assign out_open    = !out_valid_q | fwd_ready_i;
   assign queue_empty = count_q == '0;
-  assign from_queue  = out_open & !queue_empty;
-  assign to_queue    = s5_valid_q & !(out_open & queue_empty);
   assign out_next    = queue_empty ? {result_log, result} : slot_q[head_q];
 
-  // Both counts are formed before the ready input is known
+  // The next state with the output register open and with it held is
+  // formed before the ready input is known, which then only selects.
+  assign valid_open = !queue_empty | s5_valid_q;
+  assign head_open  = queue_empty ? head_q : next_slot(head_q);
+  assign tail_open  = (s5_valid_q & !queue_empty) ? next_slot(tail_q) : tail_q;
+  assign tail_held  = s5_valid_q ? next_slot(tail_q) : tail_q;
   assign count_open = queue_empty ? '0
                     : s5_valid_q  ? count_q
                     : count_q - (RESULT_PTR_W+1)'(1);
@@ -290,15 +294,14 @@ module lsq_fwd
       count_q     <= '0;
     end else begin
       if (out_open) begin
-        out_valid_q <= !queue_empty | s5_valid_q;
+        out_valid_q <= valid_open;
+        head_q      <= head_open;
+        tail_q      <= tail_open;
+        count_q     <= count_open;
+      end else begin
+        tail_q      <= tail_held;
+        count_q     <= count_held;
       end
-      if (from_queue) begin
-        head_q <= next_slot(head_q);
-      end
-      if (to_queue) begin
-        tail_q <= next_slot(tail_q);
-      end
-      count_q <= out_open ? count_open : count_held;
     end
   end
 

@@ -30,10 +30,7 @@ module lsq_lq
   input  logic [LOAD_PORTS-1:0][LQ_INDEX_W-1:0]   ld_index_i,
 
   // Store queue search of the loads in cycle 2
-  input  logic [LOAD_PORTS-1:0]                   y_found_i,
-  input  logic [LOAD_PORTS-1:0][MASK_W-1:0]       y_mask_i,
-  input  logic [LOAD_PORTS-1:0]                   y_data_valid_i,
-  input  logic [LOAD_PORTS-1:0][MASK_W-1:0]       covered_i,
+  input  logic [LOAD_PORTS-1:0]                   y_blocked_i,
 
   // Search results of the loads in cycle 2
   input  logic [LOAD_PORTS-1:0]                   result_performed_i,
@@ -84,6 +81,8 @@ module lsq_lq
   logic [LOAD_PORTS-1:0]                 new_q;
   logic [LOAD_PORTS-1:0][LQ_INDEX_W-1:0] bound_index_q;
   logic [LOAD_PORTS-1:0][ID_W-1:0]       bound_id_q;
+  logic [LOAD_PORTS-1:0][ADDR_W-1:0]     bound_addr_q;
+  logic [LOAD_PORTS-1:0][ID_W-1:0]       bound_boundary_q;
   logic [LOAD_PORTS-1:0][MASK_W-1:0]     bound_mask_q;
   logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0] bound_older_q;
   logic [LOAD_PORTS-1:0][LOAD_PORTS-1:0] bound_cross_q;
@@ -110,7 +109,7 @@ module lsq_lq
   // Flush register and its copy one edge later
   logic                   flush_valid_q;
   logic [ID_W-1:0]        flush_id_q;
-  logic [LQ_INDEX_W-1:0]  flush_index_q;
+  logic [LQ_ENTRIES-1:0]  flush_entry_q;
   logic [STORE_PORTS-1:0] flush_by_q;
   logic                   seen_valid_q;
   logic                   seen_ready_q;
@@ -224,7 +223,11 @@ module lsq_lq
     end
   end
 
-  // Address, mask, ID and boundary at the bind, forwarding at the result
+  // Mask, ID and boundary at the bind, and address and forwarding at the
+  // result. The address is written one edge after the bind from the load's
+  // cycle 2 register, which leaves the load port registers to the store
+  // queue search. Only the violation compare reads an entry's address, and
+  // it takes a load in cycle 2 from that register.
   for (genvar e = 0; e < LQ_ENTRIES; e++) begin : g_entry
     logic              bind_clk;
     logic              result_clk;
@@ -243,7 +246,7 @@ module lsq_lq
       write_forwarded = '0;
       write_source    = '0;
       for (int p = 0; p < LOAD_PORTS; p++) begin
-        write_addr      = write_addr | ({ADDR_W{ld_write_i[p][e]}} & ld_addr_i[p]);
+        write_addr      = write_addr | ({ADDR_W{result_at[p][e]}} & bound_addr_q[p]);
         write_mask      = write_mask | ({MASK_W{ld_write_i[p][e]}} & ld_mask_i[p]);
         write_id        = write_id | ({ID_W{ld_write_i[p][e]}} & ld_id_i[p]);
         write_boundary  = write_boundary | ({ID_W{ld_write_i[p][e]}} & ld_boundary_i[p]);
@@ -274,13 +277,13 @@ module lsq_lq
     logic [ID_W-1:0]   source_reg;
 
     always_ff @(posedge bind_clk) begin
-      addr_reg     <= write_addr;
       mask_reg     <= write_mask;
       id_reg       <= write_id;
       boundary_reg <= write_boundary;
     end
 
     always_ff @(posedge result_clk) begin
+      addr_reg      <= write_addr;
       forwarded_reg <= write_forwarded;
       source_reg    <= write_source;
     end
@@ -313,6 +316,8 @@ module lsq_lq
   always_ff @(posedge clk_i) begin
     bound_index_q        <= ld_index_i;
     bound_id_q           <= ld_id_i;
+    bound_addr_q         <= ld_addr_i;
+    bound_boundary_q     <= ld_boundary_i;
     bound_mask_q         <= ld_mask_i;
     bound_older_q        <= ld_older;
     bound_cross_q        <= ld_cross;
@@ -390,9 +395,10 @@ module lsq_lq
 
   // Three kinds of load are compared. A settled load has its search result
   // in its entry and is judged here in full. A load in cycle 2 writes its
-  // result at this edge, so only its address is compared here. A load in
-  // cycle 1 has not seen the store, and every overlapping byte counts. For
-  // the last two the flush discard of the store is applied in cycle 2.
+  // address and result at this edge, so it is compared from its own
+  // registers, by address alone. A load in cycle 1 has not seen the store,
+  // and every overlapping byte counts. For the last two the flush discard of
+  // the store is applied in cycle 2.
   logic [STORE_PORTS-1:0]                 st_check;
   logic [STORE_PORTS-1:0][LQ_ENTRIES-1:0] entry_hit;
   logic [STORE_PORTS-1:0][LQ_ENTRIES-1:0] settled_hit;
@@ -431,7 +437,9 @@ module lsq_lq
       end
       for (int p = 0; p < LOAD_PORTS; p++) begin
         searched_hit[q][p] = bound_q[p] & !hit_bind[bound_index_q[p]]
-                           & (|(entry_hit[q] & result_at[p]));
+                           & (bound_addr_q[p] == st_addr_i[q])
+                           & (|(bound_mask_q[p] & st_mask_i[q]))
+                           & older(st_id_i[q], bound_boundary_q[p]);
         port_hit[q][p]     = ld_accepted_i[p]
                            & (ld_addr_i[p] == st_addr_i[q])
                            & (|(ld_mask_i[p] & st_mask_i[q]))
@@ -481,11 +489,7 @@ module lsq_lq
   logic [ID_W-1:0]                        settled_id;
   logic [STORE_PORTS-1:0]                 settled_by;
 
-  always_comb begin
-    for (int e = 0; e < LQ_ENTRIES; e++) begin
-      flush_entry[e] = flush_valid_q & (flush_index_q == LQ_INDEX_W'(e));
-    end
-  end
+  assign flush_entry = flush_entry_q;
   assign contender   = settled_q | flush_entry;
   assign alive       = valid_q & ~squashed;
 
@@ -517,6 +521,7 @@ module lsq_lq
   logic [LOAD_PORTS-1:0][STORE_PORTS-1:0] searched_by;
   logic [LOAD_PORTS-1:0]                  searched_offends;
   logic [LOAD_PORTS-1:0]                  searched_take;
+  logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]  searched_entry;
 
   always_comb begin
     for (int p = 0; p < LOAD_PORTS; p++) begin
@@ -531,6 +536,9 @@ module lsq_lq
                           & alive[searched_index_q[p]] & (from_cache | from_older);
       end
       searched_offends[p] = |searched_by[p];
+      for (int e = 0; e < LQ_ENTRIES; e++) begin
+        searched_entry[p][e] = searched_index_q[p] == LQ_INDEX_W'(e);
+      end
     end
   end
 
@@ -563,6 +571,7 @@ module lsq_lq
   logic [LOAD_PORTS-1:0][LOAD_PORTS-1:0]  bound_ahead;
   logic [LOAD_PORTS-1:0]                  bound_take;
   logic [LOAD_PORTS-1:0]                  bound_clean;
+  logic [LOAD_PORTS-1:0][LQ_ENTRIES-1:0]  bound_entry;
 
   always_comb begin
     for (int p = 0; p < LOAD_PORTS; p++) begin
@@ -581,17 +590,15 @@ module lsq_lq
                        & (!searched_offends[r] | older(bound_id_q[p], searched_id_q[r]));
         bound_ahead[p][r] = !bound_hit[r] | bound_cross_q[p][r];
       end
+      for (int e = 0; e < LQ_ENTRIES; e++) begin
+        bound_entry[p][e] = bound_index_q[p] == LQ_INDEX_W'(e);
+      end
     end
   end
 
-  // The search result is formed here from the store queue outputs as well
-  // as in the forward port, which sits by its macros, far from this select.
-  always_comb begin
-    for (int p = 0; p < LOAD_PORTS; p++) begin
-      bound_clean[p] = !(y_found_i[p]
-                         & ((|(bound_mask_q[p] & covered_i[p] & ~y_mask_i[p])) | !y_data_valid_i[p]));
-    end
-  end
+  // The search outcome comes straight from the store queue rather than
+  // through the forward port, which sits by its macros, far from here.
+  assign bound_clean = ~y_blocked_i;
 
   always_comb begin
     for (int p = 0; p < LOAD_PORTS; p++) begin
@@ -608,7 +615,7 @@ module lsq_lq
   // cycle 2 goes first, then a load in cycle 3, then the settled winner.
   logic                   take_new;
   logic [ID_W-1:0]        new_id;
-  logic [LQ_INDEX_W-1:0]  new_index;
+  logic [LQ_ENTRIES-1:0]  new_entry;
   logic [STORE_PORTS-1:0] new_by;
 
   always_comb begin
@@ -618,13 +625,13 @@ module lsq_lq
     settled_take = bound_none & !(|searched_take);
     take_new     = (|bound_take) | (|searched_take) | (settled_any & !settled_is_flush);
     new_id       = {ID_W{settled_take}} & settled_id;
-    new_index    = {LQ_INDEX_W{settled_take}} & encode(oldest);
+    new_entry    = {LQ_ENTRIES{settled_take}} & oldest;
     new_by       = {STORE_PORTS{settled_take}} & settled_by;
     for (int p = 0; p < LOAD_PORTS; p++) begin
       new_id       = new_id | ({ID_W{bound_none & searched_take[p]}} & searched_id_q[p])
                             | ({ID_W{bound_take[p]}} & bound_id_q[p]);
-      new_index    = new_index | ({LQ_INDEX_W{bound_none & searched_take[p]}} & searched_index_q[p])
-                               | ({LQ_INDEX_W{bound_take[p]}} & bound_index_q[p]);
+      new_entry    = new_entry | ({LQ_ENTRIES{bound_none & searched_take[p]}} & searched_entry[p])
+                               | ({LQ_ENTRIES{bound_take[p]}} & bound_entry[p]);
       new_by       = new_by | ({STORE_PORTS{bound_none & searched_take[p]}} & searched_by[p])
                            | ({STORE_PORTS{bound_take[p]}} & bound_by[p]);
     end
@@ -652,9 +659,19 @@ module lsq_lq
   );
 
   always_ff @(posedge flush_clk) begin
-    flush_id_q    <= new_id;
-    flush_index_q <= new_index;
-    flush_by_q    <= new_by;
+    flush_id_q <= new_id;
+    flush_by_q <= new_by;
+  end
+
+  // The entry of the waiting flush, empty while none waits
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      flush_entry_q <= '0;
+    end else if (take_new) begin
+      flush_entry_q <= new_entry;
+    end else if (flush_ready_i) begin
+      flush_entry_q <= '0;
+    end
   end
 
   assign flush_valid_o                                  = flush_valid_q;
@@ -678,24 +695,16 @@ module lsq_lq
   // before the transfer.
   logic [ID_W-1:0] flush_boundary;
 
-  assign flush_boundary = boundary_q[flush_index_q];
+  always_comb begin
+    flush_boundary = '0;
+    for (int e = 0; e < LQ_ENTRIES; e++) begin
+      flush_boundary = flush_boundary | ({ID_W{flush_entry_q[e]}} & boundary_q[e]);
+    end
+  end
 
   always_ff @(posedge clk_i) begin
     seen_id_q       <= flush_id_q;
     seen_boundary_q <= flush_boundary;
   end
-
-  // ==========================================================================
-  // One-hot to index
-  // ==========================================================================
-
-  function automatic logic [LQ_INDEX_W-1:0] encode(input logic [LQ_ENTRIES-1:0] onehot);
-    logic [LQ_INDEX_W-1:0] index;
-    index = '0;
-    for (int e = 0; e < LQ_ENTRIES; e++) begin
-      index = index | ({LQ_INDEX_W{onehot[e]}} & LQ_INDEX_W'(e));
-    end
-    return index;
-  endfunction
 
 endmodule

@@ -29,9 +29,8 @@ module lsq_sq
   output logic [LOAD_PORTS-1:0]                    y_found_o,
   output logic [LOAD_PORTS-1:0][SQ_INDEX_W-1:0]    y_index_o,
   output logic [LOAD_PORTS-1:0][MASK_W-1:0]        y_mask_o,
-  output logic [LOAD_PORTS-1:0]                    y_data_valid_o,
+  output logic [LOAD_PORTS-1:0]                    y_blocked_o,
   output logic [LOAD_PORTS-1:0][ID_W-1:0]          y_id_o,
-  output logic [LOAD_PORTS-1:0][MASK_W-1:0]        covered_o,
 
   // Store data lookup, data cycle 1
   input  logic [STORE_PORTS-1:0][ID_W-1:0]         sd_id_i,
@@ -245,16 +244,19 @@ module lsq_sq
 
   logic [LOAD_PORTS-1:0][SQ_ENTRIES-1:0] candidate;
   logic [LOAD_PORTS-1:0][SQ_ENTRIES-1:0] youngest;
+  logic [LOAD_PORTS-1:0][MASK_W-1:0]     covered;
 
   // The search runs whether or not a load was accepted, and only the found
   // flag takes the acceptance, because every other result is read under it.
   always_comb begin
     for (int p = 0; p < LOAD_PORTS; p++) begin
+      covered[p] = '0;
       for (int e = 0; e < SQ_ENTRIES; e++) begin
         candidate[p][e] = valid_q[e]
                         & (addr_q[e] == ld_addr_i[p])
                         & (|(mask_q[e] & ld_mask_i[p]))
                         & older(id_q[e], ld_boundary_i[p]);
+        covered[p]      = covered[p] | ({MASK_W{candidate[p][e]}} & mask_q[e]);
       end
     end
   end
@@ -273,45 +275,52 @@ module lsq_sq
     end
   end
 
-  // The candidates and the youngest of them are registered, and their
-  // fields are read in cycle 2. Their entries cannot bind again before then,
-  // and the data-valid bit in cycle 2 includes the write of the cycle 1 edge.
-  logic [LOAD_PORTS-1:0][SQ_ENTRIES-1:0] candidate_q;
+  // The youngest candidate is registered as a one-hot vector, and its fields
+  // are read in cycle 2. Its entry cannot bind again before then, and its
+  // data-valid bit in cycle 2 includes the write of the cycle 1 edge.
+  logic [LOAD_PORTS-1:0]                 accepted_q;
   logic [LOAD_PORTS-1:0][SQ_ENTRIES-1:0] youngest_q;
+  logic [LOAD_PORTS-1:0][MASK_W-1:0]     covered_q;
+  logic [LOAD_PORTS-1:0][MASK_W-1:0]     load_mask_q;
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
-      y_found_o <= '0;
+      accepted_q <= '0;
     end else begin
-      for (int p = 0; p < LOAD_PORTS; p++) begin
-        y_found_o[p] <= ld_accepted_i[p] & (|candidate[p]);
-      end
+      accepted_q <= ld_accepted_i;
     end
   end
 
   always_ff @(posedge clk_i) begin
-    candidate_q <= candidate;
     youngest_q  <= youngest;
+    covered_q   <= covered;
+    load_mask_q <= ld_mask_i;
   end
 
   // ==========================================================================
-  // Youngest older store fields and coverage, cycle 2
+  // Youngest older store fields and outcome, cycle 2
   // ==========================================================================
 
+  // The load is blocked when a byte that an older store writes lies outside
+  // the youngest one's mask, or when the youngest one's data is not there.
+  // Both are judged for every entry as if it were the youngest, so the
+  // outcome needs only the one-hot select and not the selected fields.
   always_comb begin
     for (int p = 0; p < LOAD_PORTS; p++) begin
-      y_index_o[p]      = '0;
-      y_mask_o[p]       = '0;
-      y_data_valid_o[p] = 1'b0;
-      y_id_o[p]         = '0;
-      covered_o[p]      = '0;
+      y_index_o[p]   = '0;
+      y_mask_o[p]    = '0;
+      y_id_o[p]      = '0;
+      y_blocked_o[p] = 1'b0;
       for (int e = 0; e < SQ_ENTRIES; e++) begin
-        covered_o[p]      = covered_o[p] | ({MASK_W{candidate_q[p][e]}} & mask_q[e]);
-        y_index_o[p]      = y_index_o[p] | ({SQ_INDEX_W{youngest_q[p][e]}} & SQ_INDEX_W'(e));
-        y_mask_o[p]       = y_mask_o[p] | ({MASK_W{youngest_q[p][e]}} & mask_q[e]);
-        y_data_valid_o[p] = y_data_valid_o[p] | (youngest_q[p][e] & data_valid_q[e]);
-        y_id_o[p]         = y_id_o[p] | ({ID_W{youngest_q[p][e]}} & id_q[e]);
+        logic blocks;
+        blocks         = (|(load_mask_q[p] & covered_q[p] & ~mask_q[e])) | !data_valid_q[e];
+        y_index_o[p]   = y_index_o[p] | ({SQ_INDEX_W{youngest_q[p][e]}} & SQ_INDEX_W'(e));
+        y_mask_o[p]    = y_mask_o[p] | ({MASK_W{youngest_q[p][e]}} & mask_q[e]);
+        y_id_o[p]      = y_id_o[p] | ({ID_W{youngest_q[p][e]}} & id_q[e]);
+        y_blocked_o[p] = y_blocked_o[p] | (youngest_q[p][e] & blocks);
       end
+      y_found_o[p]   = accepted_q[p] & (|youngest_q[p]);
+      y_blocked_o[p] = accepted_q[p] & y_blocked_o[p];
     end
   end
 
