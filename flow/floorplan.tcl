@@ -75,12 +75,6 @@ initialize_floorplan \
     -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
-# The macro's M4 pins sit on a 48 nm grid from its origin. Shift the M4
-# tracks onto them, so that a macro flush with the core edge keeps its pins
-# on track.
-set m4_offset [expr {fmod($core_margin_y + 0.108, 0.048)}]
-make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset $m4_offset -y_pitch 0.048
-
 puts [format "floorplan: cell area %.1f um2, core %.3f x %.3f um, channel %.3f um, middle gap %.3f um" \
     $cell_area $core_width $core_height $channel_width $middle_gap]
 
@@ -92,6 +86,19 @@ puts [format "floorplan: cell area %.1f um2, core %.3f x %.3f um, channel %.3f u
 # pin edge turns east. The pairs stand back to back.
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
+
+# The macro's M4 pins stand on a 48 nm grid from its origin, which is off the
+# platform's M4 tracks at the core edge. The row is raised by the smallest
+# step that puts every pin on a track, since a second M4 track grid would let
+# the router lay wires closer than the layer's pitch.
+set m4_grid   [$block findTrackGrid [[$db getTech] findLayer M4]]
+set m4_track  [um [lindex [$m4_grid getGridPatternY 0] 0]]
+set m4_pitch  [um [lindex [$m4_grid getGridPatternY 0] 2]]
+set pin_box   [lindex [[$macro_master findMTerm rdata_out\[0\]] getMPins] 0]
+set pin_y     [um [expr {([[lindex [$pin_box getGeometry] 0] yMin] + [[lindex [$pin_box getGeometry] 0] yMax]) / 2}]]
+set row_lift  [expr {$m4_track - $core_y0 - $pin_y}]
+set row_lift  [expr {round(1000 * $row_lift) % round(1000 * $m4_pitch) / 1000.0}]
+set macro_y0  [expr {$core_y0 + $row_lift}]
 set copies {}
 foreach inst $macros {
     set name [$inst getName]
@@ -108,9 +115,9 @@ foreach read $macro_read_order {
     set slot [lsearch $macro_read_order $read]
     set x [on_site [expr {$core_x0 + (2 * $slot + 1) * $core_width / 8 - $group_width / 2}]]
     foreach half {0 1} {
-        place_macro -macro_name [dict get $copies $read $half 0] -location [list $x $core_y0] -orientation MY
+        place_macro -macro_name [dict get $copies $read $half 0] -location [list $x $macro_y0] -orientation MY
         set x [on_site [expr {$x + $macro_width + $channel_width}]]
-        place_macro -macro_name [dict get $copies $read $half 1] -location [list $x $core_y0] -orientation R0
+        place_macro -macro_name [dict get $copies $read $half 1] -location [list $x $macro_y0] -orientation R0
         set x [on_site [expr {$x + $macro_width}]]
     }
 }

@@ -102,6 +102,8 @@ set buffer_area [expr {[um [$buffer getWidth]] * [um [$buffer getHeight]]}]
 set channel_need [expr {2 * $input_pins * $hold_buffers_per_pin * $buffer_area / ($macro_height * $channel_density)}]
 
 set site_dbu [expr {round($site_width * [$block getDbUnitsPerMicron])}]
+set m4_grid  [$block findTrackGrid [[$db getTech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
 set copies {}
 foreach inst $macros {
     set name [$inst getName]
@@ -113,7 +115,7 @@ foreach inst $macros {
     dict set copies $read $write $half $inst
     set problems {}
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend problems "status [$inst getPlacementStatus]" }
-    if {[$box yMin] != [$core yMin]} { lappend problems "not flush with the core's south edge" }
+    if {[$box yMin] < [$core yMin] || [$box yMin] - [$core yMin] >= $m4_step} { lappend problems "not at the core's south edge" }
     if {([$box xMin] - [$core xMin]) % $site_dbu} { lappend problems "off the placement grid" }
     if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} { lappend problems "outside the core" }
     set halo [$inst getHalo]
@@ -385,6 +387,48 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 set missing [expr {[dict size $scan_flops] - [dict size $stitched]}]
 check "every scan flop on a chain" [expr {$missing == 0}] "$missing flops off the chains"
+
+# ----------------------------------------------------------------------------
+# Routing tracks
+# ----------------------------------------------------------------------------
+# Two grids on one layer let the router lay wires closer than its pitch, so
+# the tracks of each layer's preferred direction, taken over all its
+# patterns, must stand at least a pitch apart
+set close {}
+foreach grid [$block getTrackGrids] {
+    set layer [$grid getTechLayer]
+    if {[$layer getRoutingLevel] == 0} continue
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set count [expr {$horizontal ? [$grid getNumGridPatternsY] : [$grid getNumGridPatternsX]}]
+    set tracks {}
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [expr {$horizontal ? [$grid getGridPatternY $index] : [$grid getGridPatternX $index]}] origin lines step
+        for {set track $origin} {$track < $origin + 4000 && $track < $origin + $lines * $step} {incr track $step} {
+            lappend tracks $track
+        }
+    }
+    set tracks [lsort -integer -unique $tracks]
+    set gap 1000000
+    foreach a [lrange $tracks 0 end-1] b [lrange $tracks 1 end] { set gap [expr {min($gap, $b - $a)}] }
+    if {$gap < [$layer getPitch]} { lappend close "[$layer getName] $gap" }
+}
+check "track grids of each layer a pitch apart" [expr {![llength $close]}] $close
+
+set off_track {}
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        set layers {}
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] { lappend layers [[$box getTechLayer] getName] }
+        }
+        if {[lsort -unique $layers] ne "M4"} continue
+        set box [$iterm getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {($centre - $m4_origin) % $m4_step} { lappend off_track "[$inst getName]/[[$iterm getMTerm] getName]" }
+    }
+}
+check "macro M4 pins on the M4 tracks" [expr {![llength $off_track]}] \
+    "[llength $off_track] pins, [lrange $off_track 0 2]"
 
 # ----------------------------------------------------------------------------
 # Layers
