@@ -361,14 +361,17 @@ its own drivers.
 3. Store data is presented only in a cycle after the edge at which the
    store's address was accepted, and exactly once.
 4. A load is presented again only after its replay result has been
-   transferred, and never while an earlier presentation is in flight.
+   transferred, never while an earlier presentation is in flight, and never
+   once a result without a replay bit has been transferred.
 5. No operation squashed by a flush is presented after the flush transfer.
 6. The reorder buffer retires a store only after its data has been
    accepted, and passes it with ``ret_store_i`` no earlier than cycle *s* + 4
    after its address was accepted at edge *s*.
 7. The reorder buffer retires a load only after its result without a replay
    bit has been transferred, and never retires the load named by a waiting
-   flush or a younger one.
+   flush or a younger one. The block reads the store boundary of the named
+   load from the load's entry in the load queue in the cycle of the flush
+   transfer, so the entry must still hold the load then.
 8. The dispatcher never spends more credits than it holds, and starts from
    zero credits after a core reset.
 9. A flush is a transfer, so the receiver decides when it takes effect by
@@ -397,6 +400,25 @@ bind and free of one entry in one cycle   a store queue entry freed by the drain
                                           at edge *t* binds at edge *t* + 1 at
                                           the earliest; a load queue entry is
                                           free from cycle *r* + 2 or *f* + 2
+a load's ID lookup and the free of the    never occurs. A load is not presented
+entry that holds its ID in one cycle      again after a result without a replay
+                                          bit (section 5, rule 4), so never once
+                                          retired, and a load of a squashed ID
+                                          accepted at the flush transfer edge is
+                                          discarded. The block relies on this,
+                                          because it counts an entry that the
+                                          edge frees as free for the binds of
+                                          the next cycle.
+two stores and the last free store        ``sta0`` is offered the lowest free
+queue entry                               entry and ``sta1`` the highest, so
+                                          both are offered the last one. Only
+                                          the oldest store, refused on its port
+                                          in the cycle before, can be accepted
+                                          for it (section 4.8), and it binds the
+                                          entry from either port. Were stores
+                                          accepted on both ports, the one on
+                                          ``sta0`` would bind the entry and the
+                                          one on ``sta1`` would take none.
 two violations in one cycle               the oldest offender is flushed, and the
                                           port bits name every port that found it
 a violation while a flush waits           the waiting flush payload is replaced
@@ -445,15 +467,30 @@ squashed ones. The rules below complete the flush.
 =======
 
 Both resets are active low, asserted asynchronously and released through a
-two-stage synchronizer in their own domain. While ``core_rst_ni`` is low,
-every valid and ready output of the core domain is low. The outputs are
-gated by the reset pin itself, so they fall within one core clock period
-of ``core_rst_ni`` falling, before the synchronized reset acts. A reset
-that reaches the pin one period plus the port's output budget before an
-edge therefore blocks every transfer at that edge. After ``core_rst_ni`` rises, the ready outputs rise in the first
-cycle after the internal reset ends. In that cycle ``cred_load_o`` and
-``cred_store_o`` each return 128, the IDs restart at zero, and every queue
-is empty.
+two-stage synchronizer in their own domain. The core reset is registered
+once more after its synchronizer, and the core domain runs from this
+internal reset, which starts at the first ``core_clk_i`` edge after
+``core_rst_ni`` falls. While ``core_rst_ni`` is low, every valid and
+ready output of the core domain is low. The outputs are gated by the reset
+pin itself, so they fall within one core clock period of ``core_rst_ni``
+falling, before the synchronized reset acts. A reset that reaches the pin
+one period plus the port's output budget before an edge therefore blocks
+every transfer at that edge.
+
+The release is counted from edge *e*, the first ``core_clk_i`` edge at
+which the synchronizer's first stage takes ``core_rst_ni`` high. The
+internal reset ends at edge *e* + 2, and the ports start as below. In
+cycle *e* + 3 the IDs restart at zero and every queue is empty.
+
+=======================================  =============================================
+Port                                     First cycle or edge after the release
+=======================================  =============================================
+``ldP_ready_o``, ``staQ_ready_o``,       high from cycle *e* + 3, so the first transfer
+``stdQ_ready_o``                         is at edge *e* + 3
+``cred_load_o``, ``cred_store_o``        128 each in cycle *e* + 3
+``disp_slot_i``, ``ret_load_i``,         first registered at edge *e* + 3
+``ret_store_i``
+=======================================  =============================================
 
 A reset of the core domain alone empties every queue and window and loses
 every operation in flight. The dispatcher restarts from zero credits. The
@@ -475,11 +512,10 @@ completes with ``apb_pslverr_o`` high, as does a write to a read-only
 register, which changes nothing. Reads of the counters and the error
 log take a snapshot in the core domain, so an access takes several APB
 cycles. Every counter counts from zero after a core reset and wraps at 2^32.
-Counters and the error log change at the transfer that they count, and an
-operation that a flush discards at its acceptance edge is still counted.
-The APB side sees a core reset through a synchronizer, so for two to three
-APB cycles after a core reset starts or ends an access may still see the
-previous state.
+An operation that a flush discards at its acceptance edge is still counted.
+The APB side takes the internal core reset (section 7) through a two-stage
+synchronizer, so an access may still see the previous state up to the
+second or third APB edge after that reset starts or ends.
 
 =======  ============  ======  ===============================================
 Offset   Name          Access  Description
@@ -499,6 +535,33 @@ Offset   Name          Access  Description
                                30 double-bit error, 31 valid
 =======  ============  ======  ===============================================
 
+Counter and error log timing. Each register records the transfers named
+below, and for a transfer at edge *t* it is updated at the edge given.
+
+============================  ======================  ====================
+Register                      Transfers recorded      Updated at edge
+============================  ======================  ====================
+LOADS                         ``ldP``                 *t* + 2
+STORES                        ``staQ``                *t* + 2
+FORWARDS, REPLAYS             ``fwdP``                *t* + 2
+DRAINS                        ``drn``                 *t* + 2
+FLUSHES                       ``flush``               *t* + 2
+CORRECTED, UNCORRECT          ``fwdP``, ``drn``       *t* + 2
+ERRLOG                        ``fwdP``, ``drn``       *t* + 1
+============================  ======================  ====================
+
+A read returns the register's value in one core cycle, the snapshot cycle
+*n*. A counter then holds every transfer at edge *n* - 3 or earlier and
+none later, and ERRLOG the reads of transfers at edge *n* - 2 or earlier
+and none later. The snapshot is requested at the APB edge that closes the
+read's first access-phase cycle, or later only while the request of an
+access cut off by an APB reset is still open. Cycle *n* ends with the
+fourth core edge after that APB edge, or with the fifth when the
+synchronizer takes the request one edge late. A counter read therefore
+includes every transfer up to the first core edge after that APB edge and
+none after the second, and an ERRLOG read every transfer up to the second
+and none after the third.
+
 Error injection. A write to INJECT with bit 0 set arms a single-bit error
 (data bit 0 of the low half is inverted) and with bit 1 set a double-bit
 error (data bits 0 and 1 of the low half), bit 1 taking precedence. The
@@ -510,4 +573,6 @@ error bits of a forward result cover both halves of the source store's
 word, and are set only when a store forwarded. CORRECTED and
 UNCORRECT count each forward result and each drain transfer whose read
 found an error. The error log holds the latest such read, with the
-syndrome of the low half when both halves show an error.
+syndrome of the low half when both halves show an error. Of several such
+transfers at one edge, the log keeps the drain's, else that of the lowest
+numbered ``fwd`` port.

@@ -147,16 +147,18 @@ gates, synchronizers and the SEC-DED code sit behind wrappers.
 ====================  ==================================  ===================================
 Unit                  Function                            Main state
 ====================  ==================================  ===================================
+``lsq_inputs``        entry registers of the load, store  payload, valid and ready
+                      address and store data ports        registers
 ``lsq_alloc``         windows, IDs for four slots,        head and tail pointers, credit
                       boundaries, credits, retire         counters, registered retire
                       pointers, flush rollback            pointers
-``lsq_bind``          free pools, reserved entries,       pool vectors, store address
+``lsq_bind``          free pools, reserved entries,       free count, store address
                       entry choice, store address ready   ready registers
-``lsq_lq``            ``LQ_ENTRIES`` loads, violation     about 80 flops an entry, flush
-                      compare for two store addresses,    register
+``lsq_lq``            ``LQ_ENTRIES`` loads, violation     about 80 flops an entry, free
+                      compare for two store addresses,    vector, flush register
                       oldest offender
-``lsq_sq``            32 stores, search for three loads,  about 60 flops an entry
-                      youngest older store
+``lsq_sq``            32 stores, search for three loads,  about 60 flops an entry, search
+                      youngest older store                registers
 ``lsq_sdata``         16 macros, live-value table,        live-value table, write
                       encode, correct, error injection    registers
 ``lsq_fwd``           one per load port: read, select,    pipeline registers, 8-entry
@@ -165,7 +167,8 @@ Unit                  Function                            Main state
                       frees its entry at the transfer
 ``lsq_csr``           APB registers, error injection,     APB domain registers
                       crossings, snapshot reads
-``lsq_events``        event counters and error log        eight 32-bit counters, ERRLOG
+``lsq_events``        event counters and error log        event registers, eight 32-bit
+                                                          counters, ERRLOG
 ``lsq_sram``          wrapper of one macro                none
 ``lsq_clock_gate``    wrapper of one clock gate           none
 ``lsq_sync``          two-stage synchronizer              two flops a bit
@@ -182,42 +185,78 @@ Unit                  Function                            Main state
 
 The pipelines follow the cycle rules of the interface specification,
 sections 4.3 to 4.7. In the table below, row *k* is cycle *x* + *k* for an
-operation accepted at edge *x* (*b* for a load, *s* for a store address,
-*a* for store data), and for the drain it counts from the cycle in which
-the store is picked. An action "at the end" of a row takes effect at the
-edge that closes that cycle.
+operation transferred at edge *x* (*b* for a load, *s* for a store address,
+*a* for store data), and row 0 is the transfer edge itself. For the drain,
+row *k* is cycle *c* + *k* - 1, where *c* is the cycle in which the store
+is picked. An action "at the end" of a row takes effect at the edge that
+closes that cycle.
 
 =====  ========================  ========================  =====================  =====================
 Cycle  Load port                 Store address port        Store data port        Drain
 =====  ========================  ========================  =====================  =====================
-1      bind an LQ entry by ID    bind an SQ entry, write   find the SQ entry by   pick the oldest
-       compare, compare with     entry, ID and mask at     ID, read mask, encode  committed store with
-       the 32 SQ entries         the end, compare with     both halves            written data, find
-                                 the LQ and with loads                            its ID
-                                 in their cycle 1
-2      youngest older store,     qualify matches by each   write 8 macros, the    macro read address
-       coverage and data-valid   load's recorded source    live-value table and
-       checks, live-value read,  and bytes, oldest         data-valid at the end
-       record source and bytes   offender into the flush
-       at the end                register
-3      macro read address        flush presented, or the   entry readable by      read data, select,
-                                 waiting flush replaced    loads accepted at      correct
-                                 when this one is older    *a* + 1 or later
-4      read data, select,                                                         drain register
-       register as read                                                           presented, entry
-                                                                                  freed at the transfer
+0      payload, valid and the    payload, valid and the    payload and valid
+       ready registered in       ready registered in       registered in
+       ``lsq_inputs``, no logic  ``lsq_inputs``, no logic  ``lsq_inputs``
+       in front                  in front
+1      acceptance formed from    acceptance formed from    acceptance, SQ entry   pick the next store
+       the registers, discard    the registers, discard    found by ID compare,   in ID order, once the
+       by a flush at *b*, ID     by a flush at *s*, the    mask read, both        retire pointer
+       compare with every LQ     lowest free SQ entry      halves encoded, an     registered at *c* - 1
+       entry, else a free entry  offered to ``sta0`` and   armed error applied,   has passed it, its
+       from the registered free  the highest to ``sta1``,  data of a store        data is valid and
+       vector and count, mask,   compare with the LQ       squashed by a flush    fewer than three
+       ID and boundary written   entries that hold a       at *a* dropped, write  picked stores wait,
+       at the end, compare with  search result, with       registers at the end   entry found by ID
+       the 32 SQ entries, the    loads in cycle 2 and                             compare
+       youngest older store as   with loads in cycle 1,
+       a one-hot vector and the  address, ID, mask and
+       covered bytes registered  valid written and the
+       at the end                age order registered at
+                                 the end
+2      fields of the youngest    age order in force,       8 macros, the          macro and live-value
+       older store by its        matches with loads in     live-value table and   table read at the end
+       one-hot select, coverage  flight qualified by       data-valid written at
+       and data-valid checks,    their own search          the end
+       forwarded bytes and       results, oldest
+       replay, address, source   offender ranked with a
+       and forwarded bytes       waiting flush into the
+       written to the entry and  flush register at the
+       its age matrix row at     end
+       the end
+3      macro and live-value      flush presented           entry readable by      read data, live-value
+       table read at the end                               loads accepted at      select, correct,
+                                                           *a* + 1 or later       entry address read,
+                                                                                  into the drain
+                                                                                  register at the end
+4      read data, live-value                                                      drain register
+       select, registered as                                                      presented, entry
+       read                                                                       freed at the transfer
 5      correct, byte merge,
-       result status
+       result status, into the
+       result register at the
+       end
 6      result presented on
        ``fwdP``
 =====  ========================  ========================  =====================  =====================
 
-The macros read on the edge that closes cycle 3 of a load and give data
-in cycle 4. A store's data is written at edge *a* + 2 and a load that can
-forward it reads at edge *a* + 4 or later, so no macro address is written
-and read on one edge. A store queue entry stays searchable until its drain
-transfer at edge *t* and is bound again at *t* + 1 at the earliest, so its
-next write lands after the last read of any load that selected it.
+The macros and the live-value table are read on the edge that closes
+cycle 3 of a load. The word is registered as read at the end of cycle 4 and
+corrected in cycle 5 (section 9). A store's data is written at edge *a* + 2
+and a load that can forward it reads at edge *a* + 4 or later, so no macro
+address is written and read on one edge. A store queue entry stays
+searchable until its drain transfer at edge *t* and is bound again at
+*t* + 1 at the earliest. A load that selected it therefore reads its fields
+in cycle 2 before they change, and its next write lands after that load's
+macro read.
+
+The free entries of the load queue are kept in a register of their own
+next to the bind logic. Their count for cycle 1 of a load is formed in the
+cycle before, from the entries free then and those that the closing edge
+frees, less the binds of that edge. The fields written at a bind are
+selected by port before the binds of the cycle are settled, and only the
+entry's clock gate and valid bit wait for them. A waiting flush holds its
+load queue entry as a one-hot vector, from which the load's store boundary
+is read in the cycle of the flush transfer.
 
 4.2 Throughput and latency
 --------------------------
@@ -452,8 +491,17 @@ after a reset of that domain alone is given in the interface specification, sect
 each reset synchronizer, so all other flops can be scanned. Each valid
 and ready output, the slot valid bits of ``disp_id_o`` and the credit
 outputs are gated by ``core_rst_ni`` itself, so they fall as soon as the
-reset does. After a core reset the dispatcher restarts from zero credits,
-and the block returns 128 credits of each kind.
+reset does.
+
+The synchronized core reset is registered once more before it fans out to
+every flop of the core domain. Counted from edge *e*, at which the
+synchronizer's first stage takes ``core_rst_ni`` high, the synchronizer
+releases at edge *e* + 1 and the internal reset ends at edge *e* + 2. The
+ready registers and the credit registers take their first values from the
+synchronizer output at edge *e* + 2, so their outputs never wait on the
+large reset net. The ready outputs are high from cycle *e* + 3, and in that
+cycle the block returns 128 credits of each kind to a dispatcher that has
+restarted from zero.
 
 9 Timing budgets
 ================
@@ -479,9 +527,9 @@ Path                                        Budget, ps  Consequence
 ``flush``, ``disp_id_o``, ``cred``          491         output registers
 outputs, 650 ps
 APB ports, 4 ns of 10 ns                    5,965       registered in ``lsq_csr``
-macro read in load cycle 4                  821         route, select and
-                                                        correction in one cycle
-                                                        (estimate)
+macro read in load cycle 4                  821         route and live-value
+                                                        select, word registered
+                                                        as read (estimate)
 ==========================================  ==========  ===========================
 
 A 530 ps input budget leaves about 600 ps between the pin and the first
@@ -495,10 +543,10 @@ in the same cycle.
 The macro read path starts at the macro's clock pin. Its clock-to-data of
 218 ps x 1.1 = 240 ps and up to 80 ps of skew between the macro and the
 capturing registers leave 821 ps, or about 780 ps after the derate, for
-the route out of the macro row, the live-value select and the SEC-DED
-correction (estimate). That is roughly 15 gate levels of about 30 ps at
-the slow corner with room for the route, so correction stays in cycle 4
-and the byte merge in cycle 5.
+the route out of the macro row and the live-value select (estimate). The
+selected word is registered as read at the end of cycle 4, and the SEC-DED
+correction and the byte merge follow in cycle 5, so the decoder is kept off
+the macro path.
 
 The reset gate on the valid and ready outputs is the block's only path
 from an input port to an output port. Held to the port budgets, with
