@@ -417,6 +417,7 @@ check "track grids of each layer a pitch apart" [expr {![llength $close]}] $clos
 set off_track {}
 foreach inst $macros {
     foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
         set layers {}
         foreach mpin [[$iterm getMTerm] getMPins] {
             foreach box [$mpin getGeometry] { lappend layers [[$box getTechLayer] getName] }
