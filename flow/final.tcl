@@ -14,45 +14,6 @@ set reports $flow_dir/reports
 file mkdir $reports
 
 # ----------------------------------------------------------------------------
-# Dead tie buffers
-# ----------------------------------------------------------------------------
-# Synthesis put a buffer between each scan output and its tie cell. Scan
-# stitching moves the port to its chain and leaves the buffer driving a net
-# of the port's own name, which a Verilog netlist reads as a second driver of
-# the port. Buffers and ties that drive nothing are removed, with their nets.
-proc dead_drivers {block} {
-    set dead {}
-    foreach net [$block getNets] {
-        if {[llength [$net getBTerms]]} continue
-        set loads 0
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
-        }
-        if {$loads == 0 && $driver ne "" && [regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
-            lappend dead [list $driver $net]
-        }
-    }
-    return $dead
-}
-
-set removed 0
-while {[llength [set dead [dead_drivers $block]]]} {
-    foreach pair $dead {
-        lassign $pair inst net
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        incr removed
-    }
-    foreach net [$block getNets] {
-        if {![llength [$net getITerms]] && ![llength [$net getBTerms]] && [$net getSigType] eq "SIGNAL"} {
-            odb::dbNet_destroy $net
-        }
-    }
-}
-puts "final: $removed dead buffers and ties removed"
-
-# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 filler_placement $fill_cells

@@ -138,18 +138,48 @@ foreach flops $chains {
     }
 
     set out_bterm [$block findBTerm "scan_out_o\[$chain_index\]"]
-    set tie_net   [$out_bterm getNet]
     $out_bterm disconnect
     $out_bterm connect $previous
-    if {$tie_net ne "NULL"} {
-        foreach iterm [$tie_net getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
-        }
-        if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
-            odb::dbNet_destroy $tie_net
-        }
-    }
     puts "scan: chain $chain_index holds [llength $flops] flops"
     incr chain_index
 }
+
+# ----------------------------------------------------------------------------
+# Dead tie drivers
+# ----------------------------------------------------------------------------
+# Synthesis put a buffer between each scan output and its tie cell. Once the
+# port has moved to its chain, the buffer still drives a net of the port's
+# own name, which a Verilog netlist reads as a second driver of the port,
+# and so of the flop output that the port is joined to. Buffers and ties
+# that drive nothing are removed, with their nets.
+proc dead_drivers {block} {
+    set dead {}
+    foreach net [$block getNets] {
+        if {[llength [$net getBTerms]]} continue
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads == 0 && $driver ne "" && [regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+            lappend dead [list $driver $net]
+        }
+    }
+    return $dead
+}
+
+set removed 0
+while {[llength [set dead [dead_drivers $block]]]} {
+    foreach pair $dead {
+        lassign $pair inst net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    foreach net [$block getNets] {
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]] && [$net getSigType] eq "SIGNAL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+puts "scan: $removed dead buffers and ties removed"
