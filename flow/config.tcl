@@ -115,14 +115,26 @@ set apb_chains       1
 # ----------------------------------------------------------------------------
 set macro_clock_names {rclk wclk}
 set trunk_levels     3
+set gate_tap_level   1
 set trunk_buffer     BUFx16f_ASAP7_75t_L
 set tap_buffer       BUFx12f_ASAP7_75t_L
-set gate_tap_loads   10
+set delay_buffer     BUFx4_ASAP7_75t_L
 set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
-# Largest load of each clock gate size; an ICGx1 keeps the clock slew limit
-# up to about 12 flops
-set clock_gate_sizes {12 x1 24 x2 36 x3 48 x4 60 x5 1000000 x8DC}
+# Most flops of each clock gate size at 60 ps of typical slew, the most
+# flops and widest span (um) of one gate copy, and the slow-corner slew at
+# which a copy is sized up
+set clock_gate_sizes   {12 x1 34 x3 45 x4 55 x5 78 x6p67DC 1000000 x8DC}
+set gate_cluster_flops 24
+set gate_cluster_span  25
+set gate_slew_ps       75
+
+# Balance: mean arrivals of branches and leaf groups within half a delay
+# buffer, and no flop delayed past the ceiling, which keeps 40 ps of the
+# insertion limit
+set balance_step_ps    24
+set balance_ceiling_ps 310
+set balance_rounds     8
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -14,9 +14,14 @@ set block   [ord::get_db_block]
 set db      [ord::get_db]
 set reports $flow_dir/reports
 file mkdir $reports
+set stage_start [clock seconds]
 
 proc um {dbu} { ord::dbu_to_microns $dbu }
 proc dbu {um} { ord::microns_to_dbu $um }
+
+proc log_step {name} {
+    puts [format "cts: %-36s %5d s" $name [expr {[clock seconds] - $::stage_start}]]
+}
 
 # ----------------------------------------------------------------------------
 # Macro clock pins off the tree
@@ -35,70 +40,80 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Clock gates split by slice and sized to their loads
+# Clock gates cloned by cluster
 # ----------------------------------------------------------------------------
-# The registers of one gate can spread over the whole strip. Each slice of
-# the trunk gets its own copy of the gate, placed among the registers it
-# clocks, so that no gated tree runs far from its tap.
-set core    [$block getCoreArea]
-set core_x0 [um [$core xMin]]
-set core_w  [um [$core dx]]
-set taps    [expr {1 << $trunk_levels}]
-set slice   [expr {$core_w / $taps}]
-proc slice_of {x} {
-    expr {min($::taps - 1, max(0, int(([um $x] - $::core_x0) / $::slice)))}
+# The registers of one gate spread over much of the strip, and no buffer may
+# stand below a gate. Each gate is therefore cloned, one copy for every
+# cluster of at most gate_cluster_flops registers within gate_cluster_span,
+# placed at the middle of its cluster. Clusters come from cutting the
+# register set across its wider side, in proportion to the copies needed.
+proc split_cluster {members limit span} {
+    set count [llength $members]
+    set xs [lsort -integer [lmap member $members { lindex $member 1 }]]
+    set ys [lsort -integer [lmap member $members { lindex $member 2 }]]
+    set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    set wide   [expr {max($width, $height)}]
+    if {$count == 1 || ($count <= $limit && $wide <= $span)} { return [list $members] }
+    set axis   [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $members]
+    set copies [expr {max(($count + $limit - 1) / $limit, int(ceil(double($wide) / $span)), 2)}]
+    set cut    [expr {max(1, int(round(double($count) * ($copies / 2) / $copies)))}]
+    return [concat [split_cluster [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+                   [split_cluster [lrange $sorted $cut end] $limit $span]]
+}
+
+proc centroid {members} {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+        incr sum_x [lindex $member 1]
+        incr sum_y [lindex $member 2]
+    }
+    list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
 }
 
 set clock_gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} { lappend clock_gates $inst }
 }
-foreach inst $clock_gates {
+set originals $clock_gates
+foreach inst $originals {
     set gated_net [[$inst findITerm GCLK] getNet]
-    set groups {}
+    set members {}
     foreach iterm [$gated_net getITerms] {
         if {[$iterm isOutputSignal]} continue
         lassign [$iterm getAvgXY] found x y
-        dict lappend groups [slice_of $x] [list $iterm $x $y]
+        lappend members [list $iterm $x $y]
     }
-    lassign [$inst getLocation] x y
-    set home [slice_of $x]
-    if {![dict exists $groups $home]} { set home [lindex [dict keys $groups] 0] }
-    dict for {index members} $groups {
-        if {$index == $home} {
+    set copy 0
+    foreach cluster [split_cluster $members $gate_cluster_flops [dbu $gate_cluster_span]] {
+        if {$copy == 0} {
             set gate $inst
         } else {
-            set name [$inst getName]_slice$index
+            set name [$inst getName]_copy$copy
             set gate [odb::dbInst_create $block [$inst getMaster] $name]
             foreach pin {CLK ENA SE} { [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet] }
             set copy_net [odb::dbNet_create $block ${name}_gclk]
             $copy_net setSigType CLOCK
             [$gate findITerm GCLK] connect $copy_net
-            foreach member $members {
+            foreach member $cluster {
                 set iterm [lindex $member 0]
                 $iterm disconnect
                 $iterm connect $copy_net
             }
             lappend clock_gates $gate
         }
-        set sum_x 0
-        set sum_y 0
-        foreach member $members {
-            incr sum_x [lindex $member 1]
-            incr sum_y [lindex $member 2]
+        foreach {limit size} $clock_gate_sizes {
+            if {[llength $cluster] <= $limit} break
         }
-        $gate setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $gate swapMaster [$db findMaster ICG${size}_ASAP7_75t_L]
+        $gate setLocation {*}[centroid $cluster]
         $gate setPlacementStatus PLACED
+        incr copy
     }
 }
-
-foreach inst $clock_gates {
-    set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
-    foreach {limit size} $clock_gate_sizes {
-        if {$loads <= $limit} break
-    }
-    $inst swapMaster [$db findMaster ICG${size}_ASAP7_75t_L]
-}
+log_step "[llength $originals] gates, [llength $clock_gates] copies"
 
 # ----------------------------------------------------------------------------
 # Enable nets
@@ -106,25 +121,83 @@ foreach inst $clock_gates {
 # The copies share their gate's enable, which now runs across the strip
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+log_step "enable repair"
 
 # ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
-# The root buffer stands over the clock pin and drives a binary trunk along
-# the middle of the strip. The free flops of each slice hang on the net of a
-# last-level trunk buffer, which gets a local tree. The clock gates are fed a
-# level earlier, from gate taps on the level above, which makes up for the
-# delay of the gate itself.
-set trunk_y   [expr {[um [$core yMin]] + [um [$core dy]] / 2}]
-set clock_net [[$block findBTerm core_clk_i] getNet]
-set pin_box   [[$block findBTerm core_clk_i] getBBox]
-set pin_x     [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set pin_y     [um [$core yMin]]
+# The root buffer stands in the middle of the strip, above the clock pin, so
+# that it drives both halves of a binary trunk alike. The trunk runs along
+# the middle of the strip and ends at the middle of each slice. The free
+# flops of a slice hang on the net of its trunk end, and its clock gates on
+# a gate tap fed from trunk level gate_tap_level, which makes up for the
+# delay of the gate itself. Trunk buffers and taps are fixed where they are
+# placed, so that legalization moves other cells out of their way.
+set core    [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_w  [um [$core dx]]
+set taps    [expr {1 << $trunk_levels}]
+set slice   [expr {$core_w / $taps}]
+proc slice_of {x} {
+    expr {min($::taps - 1, max(0, int(([um $x] - $::core_x0) / $::slice)))}
+}
 
-proc clock_buffer {name master x y input_net} {
+set trunk_y   [expr {$core_y0 + [um [$core dy]] / 2}]
+set clock_net [[$block findBTerm core_clk_i] getNet]
+
+# Fixed cells that a trunk buffer must not overlap
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} { lappend fixed_boxes [$inst getBBox] }
+}
+foreach blockage [$block getBlockages] { lappend fixed_boxes [$blockage getBBox] }
+set rows [$block getRows]
+
+proc overlaps_fixed {x0 y0 x1 y1} {
+    foreach box $::fixed_boxes {
+        if {$x0 < [$box xMax] && [$box xMin] < $x1 && $y0 < [$box yMax] && [$box yMin] < $y1} { return 1 }
+    }
+    return 0
+}
+
+# A buffer snaps to the site grid with its row's orientation. A fixed one
+# goes on the nearest site of its row, or of the rows next to it, that no
+# fixed cell or blockage covers.
+proc clock_buffer {name master x y input_net {status PLACED}} {
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-    $inst setLocation [dbu $x] [dbu $y]
-    $inst setPlacementStatus PLACED
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set site   [dbu $::site_width]
+    set row_y0 [$::core yMin]
+    set row    [expr {max(0, min(int(([dbu $y] - $row_y0) / $height), [$::core dy] / $height - 1))}]
+    set column [expr {max(0, ([dbu $x] - [$::core xMin] - $width / 2) / $site)}]
+    set found [expr {$status eq "PLACED"}]
+    set y0 [expr {$row_y0 + $row * $height}]
+    set x0 [expr {[$::core xMin] + $column * $site}]
+    foreach row_step [expr {$found ? {} : {0 1 -1 2 -2}}] {
+        set y0 [expr {$row_y0 + ($row + $row_step) * $height}]
+        if {$y0 < $row_y0 || $y0 + $height > [$::core yMax]} continue
+        for {set step 0} {$step < 200 && !$found} {incr step} {
+            foreach sign {1 -1} {
+                set x0 [expr {[$::core xMin] + ($column + $sign * $step) * $site}]
+                if {$x0 < [$::core xMin] || $x0 + $width > [$::core xMax]} continue
+                if {![overlaps_fixed $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]} {
+                    set found 1
+                    break
+                }
+            }
+        }
+        if {$found} break
+    }
+    if {!$found} {
+        set y0 [expr {$row_y0 + $row * $height}]
+        set x0 [expr {[$::core xMin] + $column * $site}]
+    }
+    $inst setOrient [[lindex $::rows [expr {($y0 - $row_y0) / $height}]] getOrient]
+    $inst setLocation $x0 $y0
+    $inst setPlacementStatus $status
+    if {$status ne "PLACED"} { lappend ::fixed_boxes [$inst getBBox] }
     set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input_net
@@ -136,33 +209,32 @@ set sinks {}
 foreach iterm [$clock_net getITerms] { lappend sinks $iterm }
 foreach iterm $sinks { $iterm disconnect }
 
-set root_net   [clock_buffer clock_root $trunk_buffer $pin_x [expr {$pin_y + 1.0}] $clock_net]
+set root_net   [clock_buffer clock_root $trunk_buffer [expr {$core_x0 + $core_w / 2}] $trunk_y $clock_net FIRM]
 set level_nets [list $root_net]
 set level_xs   [list [expr {$core_x0 + $core_w / 2}]]
 
 # Halving the span at each level puts the ends at the middle of each slice
 set span [expr {$core_w / 4}]
 for {set level 1} {$level <= $trunk_levels} {incr level} {
-    set next_nets    {}
-    set next_xs      {}
-    set parent_nets  {}
+    set next_nets {}
+    set next_xs   {}
     foreach net $level_nets x $level_xs {
         foreach side {-1 1} {
             set child_x [expr {$x + $side * $span}]
             set name "clock_trunk_${level}_[llength $next_nets]"
-            lappend next_nets [clock_buffer $name $trunk_buffer $child_x $trunk_y $net]
+            lappend next_nets [clock_buffer $name $trunk_buffer $child_x $trunk_y $net FIRM]
             lappend next_xs $child_x
-            lappend parent_nets $net
         }
     }
     set level_nets $next_nets
     set level_xs   $next_xs
+    if {$level == $gate_tap_level} { set gate_feeds $level_nets }
     set span [expr {$span / 2}]
 }
 set free_taps $level_nets
 
-# Free flops join the trunk end of their slice, and clock gates are
-# gathered by slice
+# Free flops join the trunk end of their slice. The gates of a slice share
+# one gate tap at their middle.
 set slice_gates {}
 foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
@@ -174,34 +246,27 @@ foreach iterm $sinks {
     }
 }
 
-# Gate taps take up to gate_tap_loads clock gates each, in rows by height
+set gate_taps {}
 dict for {index members} $slice_gates {
-    set members [lsort -integer -index 2 $members]
-    set groups  [expr {([llength $members] + $gate_tap_loads - 1) / $gate_tap_loads}]
-    set size    [expr {([llength $members] + $groups - 1) / $groups}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set chunk [lrange $members [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        set sum_x 0
-        set sum_y 0
-        foreach member $chunk {
-            incr sum_x [lindex $member 1]
-            incr sum_y [lindex $member 2]
-        }
-        set x [um [expr {$sum_x / [llength $chunk]}]]
-        set y [um [expr {$sum_y / [llength $chunk]}]]
-        set net [clock_buffer clock_tap_gate_${index}_$group $trunk_buffer $x $y [lindex $parent_nets $index]]
-        foreach member $chunk { [lindex $member 0] connect $net }
-    }
+    lassign [centroid $members] x y
+    set feed [lindex $gate_feeds [expr {$index >> ($trunk_levels - $gate_tap_level)}]]
+    set net  [clock_buffer clock_tap_gate_$index $tap_buffer [um $x] [um $y] $feed FIRM]
+    foreach member $members { [lindex $member 0] connect $net }
+    lappend gate_taps $net
 }
+log_step "trunk"
 
 # ----------------------------------------------------------------------------
 # Local trees
 # ----------------------------------------------------------------------------
-# Only the listed nets get a tree: the trunk ends, the gated clocks and the
-# APB clock. The trunk and the gate taps stay as built.
-set tree_nets {}
-foreach net $free_taps { lappend tree_nets [$net getName] }
-foreach inst $clock_gates { lappend tree_nets [[[$inst findITerm GCLK] getNet] getName] }
+# Only the listed nets get a tree: the trunk ends, the gate taps and the APB
+# clock. The trunk stays as built, and no gated clock gets a tree.
+set tree_nets    {}
+set branch_roots {}
+foreach net [concat $free_taps $gate_taps] {
+    lappend tree_nets [$net getName]
+    lappend branch_roots [[[$net getFirstOutput] getInst] getName]
+}
 lappend tree_nets [[[$block findBTerm apb_clk_i] getNet] getName]
 
 estimate_parasitics -placement
@@ -210,6 +275,32 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers -root_buf $tap_buffer \
     -sink_clustering_enable -apply_ndr none
 repair_clock_nets
+log_step "local trees"
+
+# ----------------------------------------------------------------------------
+# Clock gate sizes
+# ----------------------------------------------------------------------------
+# The size table assumes short wires. A copy whose output slew at the slow
+# corner is over gate_slew_ps moves up a size, which is checked again. This
+# waits for the tree, since before it the gates see the slew of the bare
+# clock net.
+read_constraints 1
+estimate_parasitics -placement
+set gate_masters [lmap size {x1 x2 x3 x4 x5 x6p67DC x8DC} { set size ICG${size}_ASAP7_75t_L }]
+for {set round 0} {$round < 4} {incr round} {
+    set resized 0
+    foreach inst $clock_gates {
+        set master [[$inst getMaster] getName]
+        set index  [lsearch -exact $gate_masters $master]
+        if {$index + 1 >= [llength $gate_masters]} continue
+        if {[get_property [get_pins [$inst getName]/GCLK] slew_max_rise] <= $gate_slew_ps} continue
+        $inst swapMaster [$db findMaster [lindex $gate_masters [expr {$index + 1}]]]
+        incr resized
+    }
+    log_step "gate sizing round $round, $resized resized"
+    if {$resized == 0} break
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Macro clock pins on the register tree
@@ -259,17 +350,130 @@ dict for {macro pins} $macro_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+# Each trunk end and gate tap roots a branch, and each leaf buffer or gate
+# copy drives a group of flops. Delay buffers go in front of the early
+# branches until the mean arrival of each branch's flops is within half a
+# buffer of the latest branch's. The leaf groups are then brought up to
+# that same mean, so that the early flops of a branch close on the late
+# ones. The target stays put, since a buffer can overshoot it.
+estimate_parasitics -placement
+
+# Flop clock pins below root, by the instance that drives them
+proc leaf_groups {root} {
+    set groups {}
+    set nets [list [[$root findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        # Dummy loads of the tree builder drive nothing
+        if {$net eq "NULL"} continue
+        set driver [[$net getFirstOutput] getInst]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[regexp {^(SDF|DFF)} $name]} {
+                dict lappend groups [$driver getName] [get_pins [$inst getName]/CLK]
+            } elseif {[regexp {^(BUF|ICG)} $name]} {
+                lappend nets [[$inst findITerm [expr {[string match ICG* $name] ? "GCLK" : "Y"}]] getNet]
+            }
+        }
+    }
+    return $groups
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    expr {$sum / max(1, [llength $pins])}
+}
+
+# Delay buffers in front of each group whose mean is early, as many as the
+# gap holds at balance_step_ps each, but none that would take the group's
+# latest flop past balance_ceiling_ps
+set delay_count 0
+proc delay_early {groups target} {
+    set added 0
+    dict for {name pins} $groups {
+        set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+        set count  [expr {int(($target - [mean_arrival $pins]) / $::balance_step_ps + 0.5)}]
+        set room   [expr {int(($::balance_ceiling_ps - $latest) / $::balance_step_ps)}]
+        set count  [expr {min($count, $room)}]
+        if {$count <= 0} continue
+        set inst   [$::block findInst $name]
+        set input  [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        set status [expr {[$inst getPlacementStatus] eq "FIRM" ? "FIRM" : "PLACED"}]
+        lassign [$input getAvgXY] found x y
+        for {set step 0} {$step < $count} {incr step} {
+            set net [clock_buffer clock_delay_$::delay_count $::delay_buffer [um $x] [um $y] [$input getNet] $status]
+            $input disconnect
+            $input connect $net
+            incr ::delay_count
+            incr added
+        }
+    }
+    return $added
+}
+
+set branches {}
+set leaves   {}
+foreach name $branch_roots {
+    set groups [leaf_groups [$block findInst $name]]
+    dict set branches $name [concat {*}[dict values $groups]]
+    set leaves [dict merge $leaves $groups]
+}
+
+# A group whose latest flop is past the ceiling gets a stronger driver
+set buffer_masters [lmap size {4 8 12f 16f} { set size BUFx${size}_ASAP7_75t_L }]
+for {set round 0} {$round < 3} {incr round} {
+    set resized 0
+    dict for {name pins} $leaves {
+        set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+        if {$latest <= $balance_ceiling_ps} continue
+        set inst   [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set sizes  [expr {[string match ICG* $master] ? $gate_masters : $buffer_masters}]
+        set index  [lsearch -exact $sizes $master]
+        if {$index < 0 || $index + 1 >= [llength $sizes]} continue
+        $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+        incr resized
+    }
+    log_step "late group round $round, $resized resized"
+    if {$resized == 0} break
+    estimate_parasitics -placement
+}
+
+dict for {name pins} $branches { puts [format "cts: branch %-24s %5d flops, mean %6.1f ps" $name [llength $pins] [mean_arrival $pins]] }
+set target [tcl::mathfunc::max {*}[lmap pins [dict values $branches] { mean_arrival $pins }]]
+foreach {level groups} [list branch $branches leaf $leaves] {
+    for {set round 0} {$round < $balance_rounds} {incr round} {
+        set added [delay_early $groups $target]
+        log_step [format "%s round %d, target %.1f ps, %d added" $level $round $target $added]
+        if {$added == 0} break
+        estimate_parasitics -placement
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair with the tree built
 # ----------------------------------------------------------------------------
-read_constraints 1
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/cts_skew_before_repair.txt
+set handle [open $reports/cts_summary_before_repair.txt w]
+write_slack_summary $handle
+close $handle
+write_stage cts_tree
+log_step "legalized tree"
 
 # The last gasp phase ran past ten minutes at 1,200 failing endpoints at
 # both corners, so setup repair stops after its passes
 repair_timing -setup -setup_margin 0 -max_passes $setup_passes -repair_tns 0 -skip_last_gasp
+log_step "setup repair"
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+log_step "hold repair"
 detailed_placement
 optimize_mirroring
 global_connect
@@ -291,3 +495,4 @@ write_cell_summary $reports/cts_cells.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
 
 write_stage cts
+log_step "done"
