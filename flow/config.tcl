@@ -102,7 +102,10 @@ set strap(macro_M5)  {0.120 1.200 0.300}
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density    0.60
+# A target density of 0.60 left the west and east ends of the strip empty
+# and overflowed global routing in the middle (2,704 overflows in a short
+# trial route); 0.55 spreads the cells over the whole strip (1,409)
+set place_density    0.55
 
 # ----------------------------------------------------------------------------
 # Scan

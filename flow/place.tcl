@@ -16,6 +16,7 @@ file mkdir $reports
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density -skip_io
 
+source $flow_root/flow/write_taps.tcl
 source $flow_root/flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
