@@ -79,15 +79,27 @@ SDC             the constraints of the ``func`` and ``shift`` modes, with
                 the clocks, port budgets and exceptions of the block
 ==============  ================================================================
 
+``make gds`` streams the GDS, and ``make views`` writes the other views
+from the final database into ``build/flow/views``, each named ``lsq`` and
+each Liberty file with its corner added (``lsq_SS.lib``). The same target
+writes the pin order ``lsq_pins.csv``, which lists every signal pin with
+its edge, layer, center position in um and its place along the edge,
+counted from the west or south end. The abstract, netlist, SPEF, SDC and
+pin order come from one session. Each Liberty view is then written in an
+openroad session of its own, which loads only that corner's libraries and
+reads the extracted SPEF and a copy of the functional SDC without
+``set_driving_cell``. The target stops with an error when a view comes out
+empty or lists another number of signal pins than the database.
+
 Each timing view is written in a separate session because, with several
-corners loaded, a fast view on this kit took the slow corner's
-clock-to-output (322 ps), which hides hold misses at the level above. The
+corners loaded, the timing model writer gives a fast view the slow
+corner's clock-to-output, which hides hold misses at the level above. The
 views' SDC leaves out ``set_driving_cell`` because the timing model counts
-the clock port's driving cell into every arc (about 25 ps), and a top then
-read hold from the block 23 ps better than flat timing did. Views taken
-before routing are not handed off. On this kit an abstract taken after the
-clock tree carried 40 ps more clock latency than the routed block, and a
-top balanced to it missed hold by 27 ps on the final views.
+the clock port's driving cell into every arc, which makes the block's hold
+look better at the top than in flat timing. Views taken before routing
+are not handed off, since a view taken after the clock tree carries more
+clock latency than the routed block, and a top balanced to it can miss
+hold on the final views.
 
 A hardened block needs its parasitics, a timing model for each corner and
 an abstract, and views given one name across corners collide in a library

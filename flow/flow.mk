@@ -28,7 +28,7 @@ define flow_run
 	@$(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(1).log; exit 1; }
 endef
 
-.PHONY: synth scan floorplan pdn place cts route final gds check-floorplan signoff flow-clean FORCE
+.PHONY: synth scan floorplan pdn place cts grt route final gds check-floorplan signoff flow-clean FORCE
 
 synth:     $(FLOW_DIR)/1_synth.v
 scan:      $(FLOW_DIR)/scan.odb
@@ -36,6 +36,7 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 pdn:       $(FLOW_DIR)/pdn.odb
 place:     $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.png
 cts:       $(FLOW_DIR)/cts.odb
+grt:       $(FLOW_DIR)/grt.odb
 route:     $(FLOW_DIR)/route.odb
 final:     $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.png $(FLOW_DIR)/congestion.png
 gds:       $(FLOW_DIR)/6_final.gds
@@ -75,7 +76,10 @@ $(FLOW_DIR)/place.png: $(call flow_stamp,$(FLOW_DIR)/place.odb flow/picture.py)
 $(FLOW_DIR)/cts.odb: $(call flow_stamp,$(FLOW_DIR)/place.odb $(FLOW_SETUP) $(FLOW_SDC) flow/cts.tcl)
 	$(call flow_run,cts,$(FLOW_OPENROAD) flow/cts.tcl)
 
-$(FLOW_DIR)/route.odb: $(call flow_stamp,$(FLOW_DIR)/cts.odb $(FLOW_SETUP) $(FLOW_SDC) flow/route.tcl)
+$(FLOW_DIR)/grt.odb: $(call flow_stamp,$(FLOW_DIR)/cts.odb $(FLOW_SETUP) $(FLOW_SDC) flow/grt.tcl)
+	$(call flow_run,grt,$(FLOW_OPENROAD) flow/grt.tcl)
+
+$(FLOW_DIR)/route.odb: $(call flow_stamp,$(FLOW_DIR)/grt.odb $(FLOW_SETUP) $(FLOW_SDC) flow/route.tcl)
 	$(call flow_run,route,$(FLOW_OPENROAD) flow/route.tcl)
 
 $(FLOW_DIR)/6_final.odb: $(call flow_stamp,$(FLOW_DIR)/route.odb $(FLOW_SETUP) $(FLOW_SDC) flow/final.tcl)
@@ -106,6 +110,25 @@ $(FLOW_DIR)/6_final.gds: $(call flow_stamp,$(FLOW_DIR)/6_final.odb)
 	    -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(FLOW_KIT_GDS)" -rd seal_file= \
 	    -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/gds/asap7.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The corner-free views come first, since each Liberty session reads their
+# parasitics and constraints. Old views are removed, so that a failed run
+# leaves no model of an earlier layout beside the new ones.
+FLOW_VIEWS := $(addprefix $(FLOW_DIR)/views/lsq,.lef .v .sdc .spef _pins.csv _SS.lib _TT.lib _FF.lib)
+
+.PHONY: views
+
+views: $(FLOW_VIEWS)
+
+$(FLOW_VIEWS) &: $(call flow_stamp,$(FLOW_DIR)/6_final.odb $(FLOW_SETUP) $(FLOW_SDC) flow/views.tcl)
+	@rm -rf $(FLOW_DIR)/views
+	$(call flow_run,views,THREADS=$(THREADS) $(FLOW_OPENROAD) flow/views.tcl)
+	$(call flow_run,views_SS,THREADS=$(THREADS) VIEW_CORNER=SS $(FLOW_OPENROAD) flow/views.tcl)
+	$(call flow_run,views_TT,THREADS=$(THREADS) VIEW_CORNER=TT $(FLOW_OPENROAD) flow/views.tcl)
+	$(call flow_run,views_FF,THREADS=$(THREADS) VIEW_CORNER=FF $(FLOW_OPENROAD) flow/views.tcl)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
