@@ -101,6 +101,29 @@ the APB chain, but each output had two drivers in the written Verilog::
 Synthesis had put a buffer between each scan output and its tie cell. Scan
 stitching moves the port to the end of its chain and removes the tie cell
 only when it drives the port directly, so the buffer stayed, driving a net
-named after the port. ``flow/final.tcl`` now removes every buffer and tie
-that drives nothing, with its net, before fill: 16 buffers and 16 ties.
-With them gone all 16 chains shift in simulation.
+named after the port. Every buffer and tie that drives nothing is now
+removed with its net: 16 buffers and 16 ties. With them gone all 16 chains
+shift in simulation. The removal was first made in the final stage and
+has since moved to the stitching step (``equivalence.rst``).
+
+5 Second M4 track grid
+======================
+
+The 306,778 violations of section 3 had a cause in the floorplan. To put
+the macros' M4 pins on a track, ``flow/floorplan.tcl`` laid a second M4
+track grid, 12 nm from the platform's, instead of replacing it. The router
+then used both grids, 24 nm apart on a layer of 48 nm pitch, which is why
+most violations were shorts and end-of-line keep-outs on M4, and why
+global routing reported an M4 track pitch of 0.024 um and twice the M4
+capacity that the layer has::
+
+    [INFO GRT-0088] Layer M4      Track-Pitch = 0.0240  line-2-Via Pitch: 0.0480
+    M4             1688477        837419           49.60%             0 /  0 /  0
+
+The platform's tracks now stand alone, and the macro row is raised by
+36 nm, the smallest step that puts the macros' M4 pins on them.
+``tests/check_floorplan.tcl`` holds the tracks of every layer a pitch apart
+and every macro signal pin on an M4 track; both checks failed on the
+database of section 3 and on ``tests/cases/floorplan_m4_second_grid.tcl``,
+and pass on the corrected floorplan. With the real M4 capacity the global
+route overflowed, which ``congestion.rst`` follows up.
