@@ -421,9 +421,16 @@ is settled with the chip team from the measured figure.
 8.1 Core clock tree
 -------------------
 
-``core_clk`` enters at the middle of the south edge and drives a designed
-trunk that runs east and west along the strip. Tap buffers on the trunk
-feed local trees, one for each region of flops and macros. The
+``core_clk`` enters at the middle of the south edge. A root buffer in the
+middle of the strip drives a binary trunk of ``BUFx16f`` cells, three
+levels deep, whose eight ends stand at the middle of eight equal slices
+of the strip. The free flops of a slice hang on its trunk end, which
+roots a local tree. The clock gates of a slice are fed from a gate tap on
+the first trunk level, which makes up for the delay of the gate itself.
+Trunk buffers and taps are fixed where they are placed. After the local
+trees are built, delay buffers are put in front of each branch and leaf
+group whose mean arrival is early, up to a ceiling that keeps the latest
+flop inside the insertion limit. The
 specification allows at most 350 ps of insertion delay at every flop and
 macro clock pin, and at most 80 ps of skew, at the slow corner. On this kit
 a tree of ``BUFx12`` cells, with its wires estimated on M5, gave about
@@ -452,11 +459,13 @@ Gate            Load at 60 ps slew, fF       Flops
 ``ICGx8DC``     61.5                         93
 ==============  ===========================  ===========
 
-No buffer is placed below a gate. A gate adds its delay to its
-branch, so each free branch gets a buffer of matching delay at the same
-level of the local tree. Gated and free branches are thus balanced. A
-buffer below each gate would put about 75 ps more on the gated branches
-and break the 80 ps skew limit.
+No buffer is placed below a gate. A gate of the RTL that clocks more
+flops, or flops further apart, than one copy can drive is cloned, so that
+each copy drives at most 24 flops within 25 um, and is sized by the table
+above. A copy whose slew at the slow corner is over 75 ps, as a stand-in
+for the typical corner's 60 ps, is sized up. A buffer below each gate
+would put about 75 ps more on the gated branches and break the 80 ps skew
+limit.
 
 8.3 Macro clocks
 ----------------

@@ -49,7 +49,8 @@ check() {
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-signoff run signoff/lsq.toml -j "$threads" --out "$out" > "$targets/signoff.log" 2>&1
+# SIGNOFF_ARGS adds flags such as --record
+signoff run signoff/lsq.toml -j "$threads" ${SIGNOFF_ARGS:-} --out "$out" > "$targets/signoff.log" 2>&1
 status=$?
 record "signoff: $(tail -n 1 "$targets/signoff.log") (exit $status, report $out/report.json)"
 [ $status -eq 0 ] || failures=$((failures + 1))
