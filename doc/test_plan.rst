@@ -68,6 +68,13 @@ counters and ``ERRLOG``             exact values read over APB with the core idl
 ``INJECT``                          the bits last written, zero after an APB reset
 ==================================  =========================================================
 
+Every load queue entry must hold the mask, ID and store boundary of the
+load that binds it, taken from the port that presented that load (section
+4.3), also when the load binds its entry again by ID. The model keeps these
+fields for each load ID, so a field taken from another port shows at a
+later store as a missing or false flush, or through the boundary as wrong
+``cred_store_o`` values and store IDs after the flush.
+
 The model picks a store for the drain in the cycle that section 4.7 gives,
 with at most three picked stores waiting, and expects it on ``drn`` from
 the third cycle after the pick. The ``ERRLOG`` syndrome depends on the columns of the code,
@@ -112,11 +119,14 @@ Run                        Stimulus                                         Case
                            with the oldest store last, with exactly one     unreserved entry left
                            unreserved and the reserved entry free, and the
                            refused oldest store moved to the other port,
-                           with store IDs on both sides of 128
+                           with store IDs on both sides of 128, and the SQ
+                           filled from ``sta0`` alone and from ``sta1``
+                           alone
 ``test=wrap``              full load and store windows in turn, IDs         A4, ID wraparound
                            wrapping several times, then every LQ entry
                            filled once and 320 loads at low occupancy, so
-                           each load ID returns while its old entry is free
+                           each load ID returns while its old entry is
+                           free
 ``test=race``              load to the bytes of an older store accepted     R3, R6, load and older
                            -2 to +2 cycles from the store address, a load   store address at one
                            forwarding from a younger store while an older   edge, macro write and
@@ -140,17 +150,26 @@ Run                        Stimulus                                         Case
                            older and younger violations while a flush       counterexamples, two
                            waits, operations and a dispatch group in the    violations in one cycle,
                            transfer cycle, a store dispatched one cycle     a flush and a squashed
-                           before it, retirement held back, and eight       operation, a flush and a
-                           rounds with every LQ entry in use, in which      dispatch group
-                           one-byte stores find the loads youngest first
-                           while the flush waits
+                           before it, retirement held back, 40 rounds       operation, a flush and a
+                           with every LQ entry in use, in which one-byte    dispatch group, entry
+                           stores find the loads youngest first while the   fields from the binding
+                           flush waits, and a load that binds its entry     port
+                           again by ID while a flushed load with that ID
+                           and another mask and boundary stays in the
+                           register of an idle ``ld`` port, for each port
 ``test=errors``            single, double and both-bit injection,           R8, store data and error
                            forwarded to three ports and drained, both       injection
-                           data ports in one cycle, and every counter
-                           after traffic
+                           data ports in one cycle, an armed double-bit
+                           error replaced by a second write, the error
+                           log read after a corrected forward on ``fwd1``
+                           or ``fwd2`` alone and before the drain, and
+                           every counter after traffic
 ``test=reset_core``        core reset between edges in mid-traffic, APB     R7
                            accesses during it, every port in the first
-                           cycle after it
+                           cycle after it, then 46 core resets in
+                           traffic with a counter read or an ``INJECT``
+                           write starting 25 ns after to 30 ns before the
+                           reset, in steps of 2.5 ns
 ``test=reset_apb``         APB reset during a counter read in mid-traffic,  APB reset alone
                            and an access in the first APB cycle after it
 =========================  ===============================================  ==========================
@@ -161,12 +180,33 @@ runs and by the flush rounds, whose loads bind out of ID order. The macro
 model stops a run when a word is written and read on one edge, which is
 the check of the race run's late store data and of R10.
 
-In the flush rounds the load *k* places younger than the oldest is
-presented *k*-th from last in the order of entries 31 + *s* *k* modulo
-32, with the stride *s* taking the odd values 31, 27, 1, 5, 13, 21, 9
-and 17, so that when entries are taken lowest first, each round ranks a
-different set of entry pairs and each entry meets each byte position
-once.
+In each flush round the load *k* places younger than the oldest is meant
+for entry *e*\ :sub:`k`, and the store that finds it writes byte (*e*\ :sub:`k`
++ *r*) modulo 8 in round *r*. In the first eight rounds *e*\ :sub:`k` is
+31 + *s* *k* modulo 32, with the stride *s* taking the odd values 31, 27,
+1, 5, 13, 21, 9 and 17, and the loads are presented three a cycle on all
+three ``ld`` ports in the order of *e*\ :sub:`k`, so that loads of one cycle
+bind together. The specification does not say which free entry a load
+takes. The other 32 rounds rely on the design's choice, the lowest free
+entry on ``ld0`` and the highest on ``ld1``. Their loads are presented one a
+cycle, on ``ld0`` in rising order for the entries below the oldest load's
+entry, on ``ld1`` in falling order for those above it, and the oldest load
+last, so that each load lands in its own entry. The order of entries from
+the oldest load to the youngest follows the path *i*, *i* + 1, *i* - 1,
+*i* + 2, *i* - 2, ... modulo 32 for *i* = 0 to 15, each path walked both
+ways, and these paths hold every pair of entries once. The stores thus rank
+every ordered pair of entries, and the store of entry *e* uses ``sta`` port
+(*e* + *r* div 8) modulo 2, so that each entry meets each byte on both store
+ports. The results are checked the same way if the design picks other
+entries, and only this coverage is lost.
+
+In the entry field cases of the flush run, a load with mask ``F0`` on one
+``ld`` port is flushed and that port then stays idle. The flush hands its
+ID to a new load with mask ``0F`` on the next port, whose boundary lacks a
+bit of the old one. The new load replays twice for its source's data, so it
+binds its entry again by ID. A late older store on bytes ``F0`` must not
+flush it, and a late older store on byte 0 must, with the new load's
+boundary deciding the squashed stores and the credits.
 
 4 Figures
 =========
@@ -210,6 +250,9 @@ the first APB access after a core reset ends        either an error with data ze
                                                     larger than the model's count
 an operation discarded at a flush transfer edge     counted in ``LOADS`` or ``STORES``, since it was
                                                     accepted
+an APB access that meets the start of a core reset  either an error with data zero or a count no
+                                                    larger than the model's as the reset fell, and
+                                                    ``INJECT`` as the response implies
 stores accepted at edge *n* and discarded by a      counted in *A* of the store address ready rule,
 flush at that edge                                  as *B* counts them one edge later
 ==================================================  ===============================================

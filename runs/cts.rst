@@ -102,3 +102,39 @@ not measured in the flow. The gated branches carry a tree below each gate,
 which the block specification (section 8.2) rules out. With the gates split
 by slice a copy drives up to 76 flops spread over its slice, and no run was
 made with the gates driving their flops directly.
+
+5 Tree 4: gate copies and branch balance
+========================================
+
+Tree 4 follows section 8 of the specification. Each clock gate of the RTL
+is cloned into copies of at most 24 flops within 25 um, each sized by the
+specification's table and up while its slow-corner slew is over 75 ps,
+and no buffer stands below a copy. The root moved to the middle of the
+strip, so that it drives both halves alike, and the trunk buffers and taps
+are fixed on legal sites. After the local trees, delay buffers
+(``BUFx4``) go in front of early branches and leaf groups, toward the
+latest mean arrival, but no group is delayed past a ceiling. The table
+below gives the tries on the placement of the current RTL at density 0.60
+(runs 1 to 3) and the first full pass at density 0.55 (pass 2), from
+``tests/check_clock.tcl`` at the slow corner with placement parasitics.
+
+==========================  ===========  ========  ===============  ================  =========
+Try                         Insertion,   Skew,     Setup WNS, ps,   Hold WNS, ps,     Stage
+                            ps           ps        slow             fast              time
+==========================  ===========  ========  ===============  ================  =========
+run 1, ceiling 340          292 / 358    65.9      +2.0             +12.9             10 min
+run 2, slew sizing          292 / 358    66.2      +2.1             +12.7             12 min
+run 3, ceiling 325          293 / 352    58.9      not repaired     not repaired      6 min
+pass 2, ceiling 310         349 at most  67.3      -14.0            +10.4             15 min
+==========================  ===========  ========  ===============  ================  =========
+
+The latest flops sat on the gate tap of the east slice (``u_drain`` and
+the ``g_fwd`` data registers), where two delay buffers on the long first
+trunk level added 57 ps against the 24 ps a step assumes, so the ceiling
+was lowered until the latest flop came under 350 ps. Setup repair after
+the tree now ends within a minute (pass 2: -288 ps before repair, -14 ps
+after, the worst endpoints the enable pins of gate copies), and hold
+repair finishes in one pass (pass 2: 5,361 endpoints). The gate slew at
+the typical corner was not measured; 75 ps at the slow corner stands in
+for it.
+

@@ -1768,8 +1768,10 @@ module lsq_tb;
   // ==========================================================================
 
   // With younger stores on one port only, exactly one unreserved entry and
-  // the reserved one are left free when the queue fills
-  task automatic sq_pool_case(input bit move, input int withdraw, input bit one_port);
+  // the reserved one are left free when the queue fills. The oldest store
+  // comes on port oldest_port, the younger ones on the other.
+  task automatic sq_pool_case(input bit move, input int withdraw, input bit one_port,
+                              input int oldest_port);
     int          s0;
     int          first;
     logic [43:0] base;
@@ -1777,11 +1779,11 @@ module lsq_tb;
     base = fresh_addr();
     k_withdraw_pct = withdraw;
     first = nops;
-    s0 = add_store(base, 8'hFF, {rnd(), rnd()}, 0);
+    s0 = add_store(base, 8'hFF, {rnd(), rnd()}, oldest_port);
     ops[s0].hold = 1;
     ops[s0].move_on_refusal = move;
     for (int k = 1; k <= SQ_ENTRIES + 8; k++)
-      void'(add_store(base + 44'(k), 8'hFF, {rnd(), rnd()}, one_port ? 1 : k % 2));
+      void'(add_store(base + 44'(k), 8'hFF, {rnd(), rnd()}, one_port ? 1 - oldest_port : k % 2));
     wait_ids(first, nops - 1, 100);
     step(60);
     if (one_port && model_sq_used != SQ_ENTRIES - 2)
@@ -1794,7 +1796,7 @@ module lsq_tb;
       step(1);
     if (!ops[s0].addr_acc)
       scenario_fail("oldest store refused with the reserved entry free");
-    else if (move && ops[s0].port != 1)
+    else if (move && ops[s0].port != 1 - oldest_port)
       scenario_fail("oldest store was not moved to the other port");
     wait_settled(first, nops - 1, 800);
     k_withdraw_pct = 0;
@@ -1892,17 +1894,19 @@ module lsq_tb;
 
     // Store pool: the counterexamples, then bursts into a full queue with the
     // oldest store presented last. Store IDs pass 128 on the way, so the
-    // oldest store is also seen with its wrap bit set.
+    // oldest store is also seen with its wrap bit set. The last two cases
+    // fill the queue from each port alone.
     sq_three_free_case(0);
     sq_three_free_case(1);
     sq_three_free_case(2);
-    sq_pool_case(0, 0, 1);
-    sq_pool_case(1, 0, 0);
-    sq_pool_case(0, 25, 0);
+    sq_pool_case(0, 0, 1, 0);
+    sq_pool_case(1, 0, 0, 0);
+    sq_pool_case(0, 25, 0, 0);
     sq_three_free_case(1);
     sq_three_free_case(2);
     sq_three_free_case(0);
-    sq_pool_case(0, 0, 1);
+    sq_pool_case(0, 0, 1, 0);
+    sq_pool_case(0, 0, 1, 1);
 
     quiesce(2000);
   endtask
@@ -2363,13 +2367,18 @@ module lsq_tb;
     if (flush_valid && flush_ready)
       last_flush <= flush_payload;
 
-  // Loads fill every LQ entry, presented in the entry order 31 + stride * k
-  // for the load k places younger than the oldest, and take every byte from
-  // the cache. Older stores then find them one at a time, youngest load
-  // first, while the flush waits, so every store ranks a new offender
-  // against the waiting one. The byte that each store writes moves with the
-  // entry from round to round.
-  task automatic flush_age_walk(input int stride, input int round);
+  // Loads fill every LQ entry and take every byte from the cache. The load
+  // k places younger than the oldest is meant for entry place[k]. Older
+  // stores then find them one at a time, youngest load first, while the
+  // flush waits, so every store ranks a new offender against the waiting
+  // one. The byte that each store writes moves with the entry from round to
+  // round, and for placed loads its store port changes every eight rounds.
+  // Spread loads go three a cycle on ports place % 3 in the order of place.
+  // Placed loads go one a cycle, on ld0 below the oldest's entry in rising
+  // order and on ld1 above it in falling order, so with ld0 binding the
+  // lowest free entry and ld1 the highest, each load lands in its own entry
+  // and the oldest takes the last.
+  task automatic flush_age_walk(input int place [LQ_ENTRIES], input bit placed, input int round);
     int ld [LQ_ENTRIES];
     int st [$];
     int first;
@@ -2382,9 +2391,10 @@ module lsq_tb;
       int entry;
       int k;
       k = LQ_ENTRIES - 1 - j;
-      entry = (LQ_ENTRIES - 1 + stride * k) % LQ_ENTRIES;
+      entry = place[k];
       addrs[k] = fresh_addr();
-      st.push_back(add_store(addrs[k], 8'h01 << ((entry + round) % 8), {rnd(), rnd()}, j % 2));
+      st.push_back(add_store(addrs[k], 8'h01 << ((entry + round) % 8), {rnd(), rnd()},
+                             placed ? (entry + round / 8) % 2 : j % 2));
       ops[st[j]].hold = 1;
       ops[st[j]].data_delay = 0;
     end
@@ -2396,9 +2406,20 @@ module lsq_tb;
     t0 = cyc + 2;
     for (int k = 0; k < LQ_ENTRIES; k++) begin
       int entry;
-      entry = (LQ_ENTRIES - 1 + stride * k) % LQ_ENTRIES;
-      ops[ld[k]].port = entry % 3;
-      ops[ld[k]].addr_at = t0 + entry / 3;
+      entry = place[k];
+      if (!placed) begin
+        ops[ld[k]].port = entry % 3;
+        ops[ld[k]].addr_at = t0 + entry / 3;
+      end else if (k == 0) begin
+        ops[ld[k]].port = 0;
+        ops[ld[k]].addr_at = t0 + LQ_ENTRIES - 1;
+      end else if (entry < place[0]) begin
+        ops[ld[k]].port = 0;
+        ops[ld[k]].addr_at = t0 + entry;
+      end else begin
+        ops[ld[k]].port = 1;
+        ops[ld[k]].addr_at = t0 + place[0] + LQ_ENTRIES - 1 - entry;
+      end
       ops[ld[k]].hold = 0;
     end
     for (t = 0; t < 200; t++) begin
@@ -2427,6 +2448,88 @@ module lsq_tb;
     k_force_flush_ready = -1;
     k_hold_loads = 0;
     wait_settled(first, nops - 1, 600);
+  endtask
+
+  // A flushed load stays in the register of its idle port while the flush
+  // hands its ID to a new load on another port. The new load replays and
+  // binds its entry again by ID, so its mask and boundary must come from its
+  // own port. A late store on the bytes of the old load's mask must not
+  // flush it, and the flush by a later store must use its own boundary.
+  task automatic bind_stale_case(input int p, input int q);
+    int          s0;
+    int          a;
+    int          src;
+    int          off;
+    int          hit;
+    int          b;
+    int          first;
+    int          t;
+    int          extra;
+    logic [7:0]  bnd_a;
+    logic [43:0] addr;
+
+    quiesce(1000);
+    first = nops;
+    addr = fresh_addr();
+    s0 = add_store(addr, 8'hFF, {rnd(), rnd()}, 0);
+    a = add_load(addr, 8'hF0, p);
+    ops[s0].hold = 1;
+    wait_ids(first, nops - 1, 60);
+    for (t = 0; t < 60 && !ops[a].done; t++)
+      step(1);
+    ops[s0].hold = 0;
+    for (t = 0; t < 60 && !ops[a].squashed; t++)
+      step(1);
+    if (!ops[a].squashed)
+      scenario_fail($sformatf("stale bind on port %0d: first load not flushed", p));
+    bnd_a = ops[a].bnd;
+
+    // Stores ahead of the new load, enough that its boundary lacks a bit of the old one
+    extra = 0;
+    while (extra < 8 && ((bnd_a | (bnd_a + 8'(extra + 3))) == bnd_a + 8'(extra + 3)))
+      extra++;
+    for (int k = 0; k < extra; k++)
+      void'(add_store(fresh_addr(), 8'hFF, {rnd(), rnd()}, k % 2));
+    addr = fresh_addr();
+    src = add_store(addr, 8'h0F, {rnd(), rnd()}, 0);
+    off = add_store(addr, 8'hF0, {rnd(), rnd()}, 1);
+    hit = add_store(addr, 8'h01, {rnd(), rnd()}, 0);
+    b = add_load(addr, 8'h0F, q);
+    ops[src].data_hold = 1;
+    ops[src].data_delay = 0;
+    ops[off].hold = 1;
+    ops[hit].hold = 1;
+    ops[b].hold = 1;
+    wait_ids(a + 1, nops - 1, 60);
+    for (t = 0; t < 60 && !ops[src].addr_acc; t++)
+      step(1);
+    ops[b].hold = 0;
+    if (ops[b].id != ops[a].id || (bnd_a | ops[b].bnd) == ops[b].bnd)
+      scenario_fail($sformatf("stale bind on port %0d: load %h boundary %h after load %h boundary %h",
+                              p, ops[b].id, ops[b].bnd, ops[a].id, bnd_a));
+
+    // Replays for the source's data, each one a bind by ID
+    k_hold_stores = 1;
+    for (t = 0; t < 100 && ops[b].replays < 2; t++)
+      step(1);
+    ops[src].data_hold = 0;
+    for (t = 0; t < 100 && !ops[b].done; t++)
+      step(1);
+    k_hold_stores = 0;
+    if (ops[b].replays < 2 || !ops[b].done || ops[b].result[71:64] != 8'h0F)
+      scenario_fail($sformatf("stale bind on port %0d: %0d replays, result %h", p, ops[b].replays, ops[b].result));
+
+    // Bytes of the old mask only, then a byte of the new one
+    ops[off].hold = 0;
+    step(12);
+    if (ops[b].squashed)
+      scenario_fail($sformatf("stale bind on port %0d: flushed by a store outside its mask", p));
+    ops[hit].hold = 0;
+    for (t = 0; t < 30 && !ops[b].squashed; t++)
+      step(1);
+    if (!ops[b].squashed || last_flush[7:0] != ops[b].id)
+      scenario_fail($sformatf("stale bind on port %0d: no flush by the store on its bytes", p));
+    wait_settled(first, nops - 1, 400);
   endtask
 
   task automatic test_flush();
@@ -2628,15 +2731,39 @@ module lsq_tb;
       wait_settled(first, nops - 1, 300);
     end
 
-    // Offenders ranked across every LQ entry
+    // Offenders ranked across LQ entries bound three a cycle
     begin
       int strides [8];
+      int place [LQ_ENTRIES];
       strides = '{31, 27, 1, 5, 13, 21, 9, 17};
       for (int r = 0; r < 8; r++) begin
+        for (int k = 0; k < LQ_ENTRIES; k++)
+          place[k] = (LQ_ENTRIES - 1 + strides[r] * k) % LQ_ENTRIES;
         quiesce(1000);
-        flush_age_walk(strides[r], r);
+        flush_age_walk(place, 0, r);
       end
     end
+
+    // Offenders ranked in every ordered pair of entries. Each zigzag path
+    // i, i + 1, i - 1, i + 2, ... is walked both ways, and the paths of
+    // i = 0 to 15 together hold every pair of entries once.
+    for (int r = 0; r < LQ_ENTRIES; r++) begin
+      int place [LQ_ENTRIES];
+      int path [LQ_ENTRIES];
+      path[0] = r / 2;
+      for (int m = 1; m < LQ_ENTRIES; m++)
+        path[m] = (m % 2 == 1) ? (r / 2 + (m + 1) / 2) % LQ_ENTRIES
+                                : (r / 2 - m / 2 + LQ_ENTRIES) % LQ_ENTRIES;
+      for (int k = 0; k < LQ_ENTRIES; k++)
+        place[k] = (r % 2 == 0) ? path[k] : path[LQ_ENTRIES - 1 - k];
+      quiesce(1000);
+      flush_age_walk(place, 1, r);
+    end
+
+    // Entry fields from the binding port alone, with each port left stale
+    bind_stale_case(0, 1);
+    bind_stale_case(1, 2);
+    bind_stale_case(2, 0);
 
     // A store retires only after its data and four cycles after its address
     begin
@@ -2705,6 +2832,43 @@ module lsq_tb;
     check_errlog();
   endtask
 
+  // A corrected forward on port p alone while ld0 last forwarded from another
+  // store, and the error log read before the drain reads the word again
+  task automatic error_log_port_case(input int p);
+    int first;
+    int clean;
+    int bad;
+    int l0;
+    int l;
+    first = nops;
+    k_hold_stores = 1;
+    clean = add_store(fresh_addr(), 8'hFF, {rnd(), rnd()}, 0);
+    l0 = add_load(ops[clean].addr, 8'hFF, 0);
+    ops[l0].hold = 1;
+    wait_ids(first, nops - 1, 60);
+    for (int t = 0; t < 60 && !ops[clean].data_acc; t++)
+      step(1);
+    ops[l0].hold = 0;
+    for (int t = 0; t < 60 && !ops[l0].done; t++)
+      step(1);
+    inject(2'b01);
+    bad = add_store(fresh_addr(), 8'hFF, {rnd(), rnd()}, 1);
+    l = add_load(ops[bad].addr, 8'hFF, p);
+    ops[l].hold = 1;
+    wait_ids(bad, l, 60);
+    for (int t = 0; t < 60 && !ops[bad].data_acc; t++)
+      step(1);
+    ops[l].hold = 0;
+    for (int t = 0; t < 60 && !ops[l].done; t++)
+      step(1);
+    step(4);
+    if (ops[l0].result[71:64] != 8'hFF || ops[l0].result[74] || !ops[l].result[74] || model_sq_used < 2)
+      scenario_fail($sformatf("error log on port %0d: results %h and %h", p, ops[l0].result, ops[l].result));
+    check_errlog();
+    k_hold_stores = 0;
+    wait_settled(first, nops - 1, 300);
+  endtask
+
   task automatic test_errors();
     logic [63:0] data;
     defaults();
@@ -2726,6 +2890,10 @@ module lsq_tb;
     error_case(2'b01, 3, "single-bit error");
     error_case(2'b10, 1, "double-bit error");
     error_case(2'b11, 0, "both bits written");
+
+    // A second write straight after the first replaces the armed error
+    apb_write(REG_INJECT, 32'h2);
+    error_case(2'b01, 2, "double-bit error replaced");
 
     // Store data on both ports in one cycle: port 0 takes the error
     begin
@@ -2764,6 +2932,10 @@ module lsq_tb;
       if (ops[s0].data_edge != ops[s1].data_edge || !ops[l0].result[74] || ops[l1].result[74])
         scenario_fail("error injection does not take port 0 first");
     end
+
+    // The error log names the store of the port that found the error
+    error_log_port_case(1);
+    error_log_port_case(2);
 
     // One write arms one error
     begin
@@ -2868,6 +3040,69 @@ module lsq_tb;
     step(200);
     quiesce(3000);
     check_registers();
+
+    // APB accesses in flight as the core reset falls, -25 to 30 ns apart
+    for (int k = 0; k < 46; k++)
+      apb_meets_core_reset(k % 2, 2.5 * (k / 2) - 25.0);
+    k_gen = 1;
+    step(100);
+    quiesce(2000);
+    check_registers();
+  endtask
+
+  // A counter read or an INJECT write meets the start of a core reset in
+  // mid-traffic, the reset falling the given time after the access begins
+  // (before it when negative). Inside the synchronizer's window the access
+  // may see either state, so it must end with an error and data zero, or
+  // with a count no larger than the one as the reset fell.
+  logic [31:0] count_at_reset;
+
+  task automatic drop_core_reset();
+    k_gen = 0;
+    count_at_reset = exp_counters[31:0];
+    core_rst_n = 0;
+  endtask
+
+  task automatic apb_meets_core_reset(input bit write, input real offset);
+    logic [31:0] rdata;
+    bit          err;
+    bit          lost;
+    k_gen = 1;
+    step(60);
+    if (offset < 0) begin
+      int cycles;
+      cycles = int'($ceil(-offset / 10.0));
+      @(negedge apb_clk);
+      #(10.0 * cycles + offset);
+      drop_core_reset();
+      repeat (cycles - 1) @(negedge apb_clk);
+      apb_access(write, write ? REG_INJECT : REG_LOADS, 0, rdata, err, lost);
+    end else begin
+      fork
+        apb_access(write, write ? REG_INJECT : REG_LOADS, 0, rdata, err, lost);
+        begin
+          @(posedge apb_psel);
+          #(offset);
+          drop_core_reset();
+        end
+      join
+    end
+    if (lost)
+      scenario_fail($sformatf("APB access %0.1f ns from the core reset lost", offset));
+    else if (err && rdata != 0)
+      mismatch($sformatf("apb_prdata_o with an error %0.1f ns from the core reset", offset), 0, rdata);
+    else if (!err && !write && rdata > count_at_reset)
+      mismatch($sformatf("LOADS read %0.1f ns from the core reset", offset), count_at_reset, rdata);
+    step(10);
+    @(posedge core_clk);
+    #(core_period * 0.43);
+    core_rst_n = 1;
+    for (int t = 0; t < 20 && !core_up; t++)
+      step(1);
+    step(40);
+    apb_read(REG_INJECT, rdata, err);
+    if (err || rdata != {30'b0, exp_inject})
+      mismatch("INJECT after an access that met a core reset", exp_inject, {err, rdata});
   endtask
 
   // ==========================================================================
