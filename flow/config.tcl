@@ -148,6 +148,10 @@ set hold_margin      15
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-set route_adjustments {M2 0.30 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
-set route_iterations  64
+# M2 and M3 keep tracks for pin access. M6 is the only layer that crosses
+# the macro row horizontally, so it keeps few.
+set route_adjustments {M2 0.30 M3 0.25 M4 0.10 M5 0.10 M6 0.05 M7 0.05}
+# The first passes of the detailed router clear most violations; the count
+# bounds the stage's time on a block whose global route still overflows
+set route_iterations  16
 set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

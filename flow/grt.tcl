@@ -1,6 +1,6 @@
 # ============================================================================
 # grt.tcl
-# Global route and timing repair on its parasitics
+# Global route of signals and clock
 # ============================================================================
 set flow_corners {slow SS fast FF}
 source [file join [file dirname [info script]] setup.tcl]
@@ -15,30 +15,18 @@ file mkdir $reports
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# M2 and M3 carry the pin access of dense rows, so they keep more of their
-# tracks in reserve than the upper layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 
-estimate_parasitics -global_routing
-set handle [open $reports/global_route_before_repair.txt w]
-write_slack_summary $handle
-close $handle
+# Each overflow iteration takes over a minute here, and 30 of them did not
+# clear the last few hundred overflows along the macro row. Five are run,
+# and what remains is left to the detailed router.
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
 
-# ----------------------------------------------------------------------------
-# Repair with route parasitics
-# ----------------------------------------------------------------------------
-# Placement estimates miss the detours of the routed nets, so setup and
-# hold are repaired again on the global route, and the moved cells are
-# routed again incrementally
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -max_passes $setup_passes -repair_tns 0 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
+# No timing repair runs here. One in incremental routing mode had not
+# finished repair_design after 20 minutes, so the last misses are left to
+# an ECO on the routed database.
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -11,8 +11,13 @@ lsq layout runs
 ======
 
 Every run is on ASAP7, with 32 load queue entries unless the table says
-48. The clock tree and routing runs start from the placement ``place``,
-whose RTL came before the re-pipelining of the RTL timing record. Slack is at the slow corner (SS) for
+48. Runs up to ``route`` start from the placement ``place``, whose RTL came
+before the re-pipelining of the RTL timing record, and their floorplan had
+the doubled M4 track grid of ``route.rst`` section 5. Pass 1 and pass 2
+are full passes of the RTL of commit ``42fd749`` on the corrected
+floorplan; pass 2 also has the stitching fix of ``equivalence.rst``, the
+clock tree of ``cts.rst`` section 5, a placement density of 0.55 and the
+write taps (``congestion.rst``). Slack is at the slow corner (SS) for
 setup and at the fast corner (FF) for hold, with the parasitics of the
 stage: placement estimates up to the clock tree, global route estimates at
 global route. Area is that of the standard cells and macros, without taps
@@ -32,6 +37,11 @@ cts, tree 2        clock tree      -382.8     -62.4      -166.9     not run   no
 cts, tree 3        clock tree      -376.5     -71.5      -54.3      not run   not run  15,004
 route              global route    -395.4     -133.6     -56.1      0         not run  15,004
 route              detailed, 1st   not timed  not timed  not timed  0         306,778  15,004
+pass 1, place      placement       -50.3      -0.3       not run    not run   not run  14,220
+pass 1, cts        clock tree      +3.2       0          +13.6      not run   not run  15,435
+pass 1, grt        global route    stopped    stopped    stopped    not 0     not run  15,435
+pass 2, place      placement       -139.4     -3.5       not run    not run   not run  14,292
+pass 2, cts        clock tree      -14.0      -0.04      +10.4      not run   not run  15,307
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records
@@ -46,5 +56,8 @@ Record                    Content
 ``trial_synthesis.rst``   cell count at 48 entries, choice of 32
 ``rtl_timing.rst``        re-pipelining of the RTL, runs r1 to r9
 ``cts.rst``               trunk, gate taps, split clock gates, macro clocks
-``route.rst``             global and detailed routing, dead drivers, GDS
+``route.rst``             global and detailed routing, dead drivers, GDS,
+                          the doubled M4 track grid
+``equivalence.rst``       dead tie buffers on the scan outputs
+``congestion.rst``        global route overflow, placement density trials
 ========================  ================================================
