@@ -649,3 +649,17 @@ in both modes at the slow and fast corners, the layout, the power grid and
 IR drop, and the DRC and LVS decks. No layout figure of this document has
 been measured yet. Those that rest on the macros' typical-only view stay
 estimates after layout too.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit ``42fd749``. The first full layout passes
+called for no change to it: the clock tree database met setup within
+15 ps and hold at both corners after repair, its netlist passed
+equivalence with the synthesized netlist and with the RTL, the structure
+and crossing checks, and all twelve bench runs in gate-level simulation.
+A later change to ``rtl/`` needs a reason from a report, a review finding
+or a failing test. It is then made as an ECO: the frozen RTL and scripts
+stay as they are, so that ``make`` rebuilds the frozen database, and the
+change is a patch under ``eco/`` that ``make`` applies to a copy.
+
