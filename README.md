@@ -12,16 +12,16 @@ on ASAP7 at 850 MHz (1.176 ns) as a 4:1 strip between the execution cluster
 
 ![Placed block](runs/place.png)
 
-The picture shows the placed block (run `place`, commit given below): the
+The picture shows the placed block of pass 2 (`runs/README.rst`): the
 macro row along the south edge in four groups, fwd0, fwd1, fwd2 and drain
-from west to east.
+from west to east, with the write taps in rows above each group.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models, constraints
-and the flow through placement are in place; the clock tree, routing and
-GDS stages exist but have not yet produced a signed-off layout, and the
-full `signoff` run has not been made.
+The design is **not signed off**. The RTL is frozen (commit `42fd749`,
+`doc/lsq.rst` section 12). The flow runs from synthesis to GDS, but the
+first full pass has not yet produced a clean routed layout, and the full
+`signoff` run on a layout has not been completed.
 
 Closed:
 
@@ -30,19 +30,31 @@ Closed:
 - The Murphi models of the protocol and of the pipelines (`make model`,
   both pass; each review fix turned off gives a counterexample).
 - The full-size RTL at `LQ_ENTRIES` = 32, the reference model and the
-  twelve-run testbench: `signoff run --only lock,design,bench` passes.
-- Placed timing at the slow corner, with scan flops, clock gates, OCV and
-  uncertainty, within 5% of the period: WNS -45.5 ps. The worst path runs
-  from the `fwd2_ready_i` pin to the forward unit's result queue.
+  twelve-run testbench: `signoff run --only lock,design,bench,mutants,coverage`
+  passes (mutants 29 of 30 and 20 of 20, coverage 100% of lines and 98.7%
+  of branches).
+- Placed timing within 5% of the period on the trial netlist (WNS
+  -45.5 ps, commit `cc3bd48`), and the cell count.
 - Constraints for the `func` and `shift` modes; `signoff run --early` on
   the placed database passes in both modes.
-- The flow through placement on the designed floorplan, with scan chains
-  stitched by location, and the floorplan and scan check.
+- Scan chains stitched by location (15 core chains and one APB chain, none
+  ending on a synchronizer's first stage), the floorplan and scan check.
+- The clock tree to its targets at placement parasitics (insertion at most
+  349.0 ps, skew 67.3 ps, pass 2).
+- On the clock tree netlist of pass 2: equivalence with the synthesized
+  netlist and with the RTL, structure, crossings and gate-level simulation
+  of all twelve runs pass in `signoff`.
+- The hand-off view target (`make views`), tried on the clock tree
+  database only.
 
 Open:
 
-- Mutants: 24 of 30 caught over all modules (bar 26), 18 of 20 in control
-  logic (bar 14). Listed in `signoff/pending`.
+- Routing: global routing overflows along the macro row (865 overflows
+  after five iterations, pass 2) and is left to the detailed router; the
+  detailed route, fill, GDS and the full `make signoff` run of pass 2 were
+  under way when these figures were written (`runs/README.rst`).
+- Timing after routing, hold at the fast corner, IR drop, DRC, LVS,
+  power, the hand-off views from a routed database and the ECO stage.
 - Size: the block synthesizes to far more than the planned 51,000 cells
   even at the smallest load queue that the architects accept (see the
   table). No logic was added or left in to reach a size.
@@ -50,9 +62,6 @@ Open:
   the four-bank ID-to-entry map that the requirements describe. Nothing
   changes at the ports, but the departure awaits the owner's acceptance
   (`doc/lsq.rst` section 2.8, `doc/design_review.rst` section 3).
-- Clock tree, routing, GDS, the hand-off views and every sign-off check
-  after placement (slack, clocks, power, IR drop, DRC, LVS, equivalence,
-  gate simulation, coverage, crossings). RTL freeze has not been declared.
 
 Weaknesses known and left as they are:
 
@@ -64,35 +73,59 @@ Weaknesses known and left as they are:
 - The pipeline model is checked in three cut-down configurations (one
   load port, one store data port, one address); `doc/protocol_model.rst`
   says what each leaves out.
+- One mutant survives: `!result_any[e]` stuck at 1 in the settled logic of
+  `lsq_lq`. By reasoning it changes no output, since a bound entry's
+  `performed_q` is already clear, but the tool's proof did not finish.
+- The reference model counts FORWARDS, REPLAYS, CORRECTED and UNCORRECT,
+  and logs an error, at the load's acceptance, while the RTL does so at
+  the result's transfer and, of several errors at one edge, keeps the
+  drain's and then the lowest `fwd` port's (`doc/interface.rst` section 8).
+  The bench reads counters only when idle or as bounds, and never makes
+  several errors at one edge, so it does not check that order.
+- The bench does not assert that a load is never presented again after
+  it retires, that a load's boundary matches the one dispatch returned,
+  or that one store is not presented on both store ports in one cycle.
+  Data of a store squashed at edge f-1 is still written to the macro at
+  f+1, into an entry already free; nothing changes at the ports.
+- Which free load queue entry a load takes is not specified; the bench's
+  age-matrix rounds rely on the design's choice for their pair coverage,
+  though every result is still checked if that choice changes.
+- Three branches are not covered: the `test_mode_i` path of the reset
+  synchronizer, and two waits in `lsq_csr` for a handshake still open,
+  which the specification's clock ratio never reaches.
 
 ## Targets and measured results
 
-The figures below come from the CI run of commit `cc3bd48` (placement,
-testbench, mutants) unless the run column names another; `runs/README.rst`
-has every run. Placement figures use placement parasitics and are
-estimates of what sign-off will see. Figures that rest on the macros'
-typical-only timing view are estimates too.
+Figures come from the runs named in the run column, each with its commit;
+`runs/README.rst` has every run. Pass 2 is the full pass of the frozen RTL
+(`42fd749`) with the flow of commit `39a6155` up to the clock tree. Figures
+at placement and the clock tree use placement parasitics, those at global
+route its estimates; none is from extracted parasitics yet, so all timing
+figures here are estimates of what sign-off will see. Figures that rest on
+the macros' typical-only timing view are estimates too.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | WNS -45.5 ps, TNS -0.30 ns after placement | `place` | no |
-| placed timing within 5% of the period | WNS >= -59 ps | -45.5 ps | `place` | yes |
-| hold at SS and FF | slack >= 0 | not run on this RTL | | open |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | WNS -14.0 ps, TNS -0.04 ns after the clock tree and repair; -28.8 ps at global route | pass 2 `cts`, `grt` | no (estimate) |
+| placed timing within 5% of the period | WNS >= -59 ps | -45.5 ps (`cc3bd48`), -50.3 ps (`42fd749`, density 0.60) | `place`, pass 1 | yes |
+| hold at SS and FF | slack >= 0 | +17.4 ps SS, +10.4 ps FF after the clock tree; -6.5 ps FF at global route | pass 2 `cts`, `grt` | no (estimate) |
 | load lookups per cycle | >= 3 | 3.000 | bench `test=workload` | yes |
 | store addresses per cycle | >= 2 | 2.000 | bench `test=workload` | yes |
 | store data per cycle | >= 2 | 2.000 | bench `test=workload` | yes |
 | drains per cycle | >= 1 | 1.000 | bench `test=workload` | yes |
 | forward latency | <= 6 cycles | 6 in every run | bench, all runs | yes |
-| cells | about 51,000 planned, 102,000 ceiling | 86,779 synthesized, 92,833 placed with 3,880 taps, at `LQ_ENTRIES` = 32 | `synth`, `place` | over plan |
-| outline | 4:1, long edges north and south | core 332.6 x 83.2 um, 4.0:1 | `floorplan` | yes |
-| starting utilization | 50% | 50% at floorplan, 52.7% after placement | `place` | yes |
+| cells | about 51,000 planned, 102,000 ceiling | 86,545 synthesized; 93,478 placed and 103,470 after the clock tree, taps included | pass 2 | over plan |
+| outline | 4:1, long edges north and south | core 329.4 x 82.35 um, die 333.72 x 83.43 um, 4.000:1 | pass 2 `check_targets` | yes |
+| starting utilization | 50% | 49.7% at floorplan, 56.4% after the clock tree | pass 2 `check_targets` | yes |
 | signal and power layers | M1 to M7 signals, M8 and M9 power | signals only on M2 to M7, straps on M8 and M9, supply pins on M9 | `check-floorplan` | yes (placement) |
-| SLVT share | <= 28% of cells | 16.5% of standard cells | `place` | yes (placement) |
-| insertion delay, skew | <= 350 ps, <= 80 ps | 232 to 341 ps, 109 ps, on the RTL before re-pipelining | `cts, tree 3` | no |
-| hold buffers | < 10% of cell area | not run | | open |
+| SLVT share | <= 28% of cells | 16.0% of standard cells | pass 2 `cts` | yes (before routing) |
+| insertion delay, skew | <= 350 ps, <= 80 ps | 349.0 ps at most, 67.3 ps skew (apb_clk 239.8 ps, 3.3 ps) | pass 2 `cts`, `check_clock` | yes (estimate) |
+| hold buffers | < 10% of cell area | 7,603 buffers, 4.1% of cell area | pass 2 `cts`, `check_targets` | yes (before routing) |
 | static IR drop | <= 3% per rail at 1.5 mW a macro | not run | | open |
 | port budgets, uncertainty, derates, case analysis | the specification's | `signoff --early`: sdc, constrained and exceptions pass in both modes | `early` | yes |
-| mutants | 26 of 30, 14 of 20 | 24 of 30, 18 of 20 | `mutants` | no (pending) |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff --only mutants`, `4777187` | yes |
+| coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | `signoff --only coverage`, `4777187` | yes |
+| equivalence, structure, crossings, gate simulation | pass | pass on the clock tree netlist | pass 2 `cts` | yes (before routing) |
 | Murphi models | pass, each under 5 minutes | both pass, longest 94 s | `make model` | yes |
 
 ## Tools
@@ -118,7 +151,7 @@ The project needs the tools below, as installed on the build machine.
 | `make bench` | the testbench through `signoff` |
 | `make model` | both Murphi models, with `model/run.sh --switches` for the counterexamples |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saved under `build/flow/` |
-| `make cts`, `make route`, `make final`, `make gds`, `make signoff` | the later stages and the full sign-off run |
+| `make cts`, `make grt`, `make route`, `make final`, `make gds`, `make views`, `make signoff` | the later stages, the hand-off views and the full sign-off run |
 
 `build/` is a scratch folder and may be a link to a cache folder. Each
 stage is redone when the content of one of its inputs changes.
