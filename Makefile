@@ -20,8 +20,9 @@ lint:
 bench:
 	signoff run $(CONFIG) -j 4 --only lock,design,bench --out build/signoff/bench
 
+# Coverage joined at RTL freeze
 mutants:
-	signoff run $(CONFIG) -j 4 --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run $(CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/mutants
 
 model:
 	model/run.sh

@@ -147,7 +147,7 @@ The project needs the tools below, as installed on the build machine.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, the macro model check, the four-state simulation, `signoff run --only lock,design,bench,mutants`, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: lint, the macro model check, the four-state simulation, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make bench` | the testbench through `signoff` |
 | `make model` | both Murphi models, with `model/run.sh --switches` for the counterexamples |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saved under `build/flow/` |
