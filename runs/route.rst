@@ -127,3 +127,28 @@ and every macro signal pin on an M4 track; both checks failed on the
 database of section 3 and on ``tests/cases/floorplan_m4_second_grid.tcl``,
 and pass on the corrected floorplan. With the real M4 capacity the global
 route overflowed, which ``congestion.rst`` follows up.
+
+6 Pass 2
+========
+
+Pass 2 routes the clock tree database of the frozen RTL (103,470
+instances, 56.4% utilization) on the corrected tracks. Global routing ran
+five overflow iterations and left 865 overflows, mostly on M6 and M4 along
+the macro row (``congestion.rst``)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              607623        408758           67.27%             3 /  0 / 71
+    M4              791841        545061           68.83%             4 /  0 / 237
+    M6              664897        422805           63.59%             5 /  0 / 536
+    Total          4414543       2484868           56.29%            13 /  5 / 865
+
+Its estimate of the slack is -28.8 ps for setup at the slow corner and
+-6.5 ps for hold at the fast one. The first pass of the detailed router
+took 23.5 minutes on 8 threads and left 96,222 violations, against
+306,778 with the doubled grid. They now sit mostly on M2, the pin access
+layer, as end-of-line keep-outs and shorts::
+
+    [INFO DRT-0199]   Number of violations = 96222.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0   9491    601   5533     88   2503    139    852     72   1470     70    163
+    eolKeepOut           0  26685      0   6943      0   6892      0   2166      0   1149      0    211
