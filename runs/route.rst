@@ -152,3 +152,11 @@ layer, as end-of-line keep-outs and shorts::
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
     Short                0   9491    601   5533     88   2503    139    852     72   1470     70    163
     eolKeepOut           0  26685      0   6943      0   6892      0   2166      0   1149      0    211
+
+The run had 16 router iterations. Its second pass took as long as the
+first and stood at 80,169 violations with 60% of the design done after
+about 16 minutes, so the run could not end within the time left for this
+pass, and was stopped. The routing was started again with two iterations
+(``-droute_end_iter 1``, given by hand; the committed setting stays 16),
+to reach a routed database, fill and a GDS with the violations still in
+it.
