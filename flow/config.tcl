@@ -154,4 +154,5 @@ set route_adjustments {M2 0.30 M3 0.25 M4 0.10 M5 0.10 M6 0.05 M7 0.05}
 # The first passes of the detailed router clear most violations; the count
 # bounds the stage's time on a block whose global route still overflows
 set route_iterations  16
-set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold voltage needs fill of its own implant
+set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
