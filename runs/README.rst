@@ -44,6 +44,7 @@ pass 2, place      placement       -139.4     -3.5       not run    not run   no
 pass 2, cts        clock tree      -14.0      -0.04      +10.4      not run   not run  15,307
 pass 2, grt        global route    -28.8      -0.35      -6.5       865       not run  15,307
 pass 2, route 16   detailed, 1st   not timed  not timed  not timed  865       96,222   15,307
+pass 2, route 2    GDS, dirty      not timed  not timed  not timed  865       62,508   15,307
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records

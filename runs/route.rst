@@ -160,3 +160,29 @@ pass, and was stopped. The routing was started again with two iterations
 (``-droute_end_iter 1``, given by hand; the committed setting stays 16),
 to reach a routed database, fill and a GDS with the violations still in
 it.
+
+The two iterations took 54 minutes and left 62,508 violations, still
+mostly end-of-line keep-outs and shorts on M2 to M4::
+
+    [INFO DRT-0199]   Number of violations = 62508.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0   4919    325   5164     78   2700    112    764     24    970     34    119
+    eolKeepOut           0  12054      0   5736      0   8089      0   2597      0    941      0    166
+    Total wire length = 1466740 um.
+
+Fill placement on this database first stopped on DPL-0050 (no filler for
+the SLVT implant), since the fill list held only LVT cells; with the SLVT
+fill cells added it placed 402,532 fill cells, and the final database,
+DEF and netlist were written. The routed database is far from clean: the
+detailed router needs more iterations, and the row band and the pin
+access on M2 need the room that ``congestion.rst`` section 3 names.
+
+Sign-off was run on the final database of pass 2 for placement, macros
+and grid only. Placement and macros pass. Grid fails: the supply pins of
+50 clock buffers (the root, the trunk and the gate taps, which the clock
+tree stage fixes in place) are cut off from the rails::
+
+    FAIL  grid         5 of 7 items passed, 105 s
+        fail connected/VDD: 50 pins and shapes are cut off: clock_tap_gate_0/VDD, clock_trunk_3_0/VDD, ...
+
+Those buffers must take their row's orientation when they are fixed.

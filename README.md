@@ -50,11 +50,19 @@ Closed:
 Open:
 
 - Routing: global routing overflows along the macro row (865 overflows
-  after five iterations, pass 2) and is left to the detailed router; the
-  detailed route, fill, GDS and the full `make signoff` run of pass 2 were
-  under way when these figures were written (`runs/README.rst`).
-- Timing after routing, hold at the fast corner, IR drop, DRC, LVS,
-  power, the hand-off views from a routed database and the ECO stage.
+  after five iterations, pass 2) and is left to the detailed router. A
+  16-iteration detailed route could not end in the time of this pass; a
+  two-iteration route (pass 2) left 62,508 violations. Fill and the GDS
+  were written from that dirty database. The row band and the M2 pin
+  access need more room (`runs/congestion.rst` section 3).
+- The fixed clock trunk and tap buffers of the clock tree stage have their
+  supply pins cut off from the rails (signoff `grid` on pass 2: 50 pins on
+  each of VDD and VSS). They must be placed in their row's orientation.
+- The full `make signoff` run: only placement, macros and grid were run
+  on the pass 2 database (placement and macros pass; grid fails as above).
+  Timing after routing, hold at the fast corner, IR drop, DRC, LVS, power,
+  the hand-off views from a routed database and the ECO stage are still
+  to come.
 - Size: the block synthesizes to far more than the planned 51,000 cells
   even at the smallest load queue that the architects accept (see the
   table). No logic was added or left in to reach a size.
