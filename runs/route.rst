@@ -186,3 +186,13 @@ tree stage fixes in place) are cut off from the rails::
         fail connected/VDD: 50 pins and shapes are cut off: clock_tap_gate_0/VDD, clock_trunk_3_0/VDD, ...
 
 Those buffers must take their row's orientation when they are fixed.
+
+The pictures below show the final database of pass 2 (cells and wires)
+and the density of its global route guides by routing cell, from
+``flow/picture.py`` and ``flow/congestion.py``.
+
+.. image:: final.png
+   :width: 100%
+
+.. image:: congestion.png
+   :width: 100%
