@@ -196,3 +196,26 @@ and the density of its global route guides by routing cell, from
 
 .. image:: congestion.png
    :width: 100%
+
+Timing was then run by sign-off on the same database, with parasitics
+that it extracts itself (``--only corners,parasitics,slack,clocks,
+electrical``). The wires still hold the router's shorts, so these figures
+only show where the work is::
+
+    FAIL  slack        34 of 42 items passed, 622 s
+        fail setup/func/SS: -0.25346 ns (at least 0), ld_addr[70]$_DFF_P_/QN to u_sq.youngest_q[51]$_DFF_P_/D; 523 of 24429 endpoints miss, by 37.74 ns in all
+        fail output_setup/func/SS: -0.051747 ns (at least 0), core_rst_ni to flush_valid_o; 2 of 576 endpoints miss
+        fail hold/func/FF: -0.014064 ns (at least 0), u_lq.addr_q[225]$_DFF_P_/QN to u_lq.addr_q[545]$_DFF_P_/SI; 37 of 24422 endpoints miss
+    FAIL  electrical   0 of 13 items passed, 621 s
+        fail slew/func/SS: 2037 pins over; worst u_sq.g_entry[30].u_bind_gate.u_gate/SE 0.7208 ns (at most 0.32)
+        fail capacitance/func/SS: 7 pins over; worst _076947_/Y 105.9 fF (at most 92.16)
+    PASS  corners      11 of 11 items passed, 622 s
+    PASS  parasitics   3 of 3 items passed, 622 s
+
+Setup at the slow corner misses by 253 ps on the store queue search (the
+load address registers to the youngest-store registers), against -28.8 ps
+estimated at global route, so the detours of the congested route cost
+most of it. The slew misses are on the test enable pins of the clock gate
+copies: cloning the gates multiplied the loads of ``scan_en_i``, which
+repair leaves alone because the flow holds that net free of case
+analysis only for setup. Both are the next work with the routing.

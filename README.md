@@ -58,11 +58,16 @@ Open:
 - The fixed clock trunk and tap buffers of the clock tree stage have their
   supply pins cut off from the rails (signoff `grid` on pass 2: 50 pins on
   each of VDD and VSS). They must be placed in their row's orientation.
-- The full `make signoff` run: only placement, macros and grid were run
-  on the pass 2 database (placement and macros pass; grid fails as above).
-  Timing after routing, hold at the fast corner, IR drop, DRC, LVS, power,
-  the hand-off views from a routed database and the ECO stage are still
-  to come.
+- Timing on the routed database of pass 2 (sign-off's own extraction, on
+  wires that still hold shorts): setup misses by 253 ps at the slow corner
+  on the store queue search (523 endpoints), hold by 14 ps at the fast
+  corner (37 endpoints), and 2,037 pins break the slew limit, worst the
+  test enable pins of the clock gate copies (`runs/route.rst` section 6).
+- The full `make signoff` run: only placement, macros, grid and the timing
+  group were run on the pass 2 database (placement, macros, corners and
+  parasitics pass; grid, slack and electrical fail as above). IR drop,
+  DRC, LVS, power, gate simulation of the routed netlist, the hand-off
+  views from a routed database and the ECO stage are still to come.
 - Size: the block synthesizes to far more than the planned 51,000 cells
   even at the smallest load queue that the architects accept (see the
   table). No logic was added or left in to reach a size.
