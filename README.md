@@ -119,9 +119,9 @@ the macros' typical-only timing view are estimates too.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | WNS -14.0 ps, TNS -0.04 ns after the clock tree and repair; -28.8 ps at global route | pass 2 `cts`, `grt` | no (estimate) |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | WNS -14.0 ps after the clock tree and repair; -28.8 ps at global route; -253 ps on the routed database with its shorts (extracted) | pass 2 `cts`, `grt`, `route 2` | no |
 | placed timing within 5% of the period | WNS >= -59 ps | -45.5 ps (`cc3bd48`), -50.3 ps (`42fd749`, density 0.60) | `place`, pass 1 | yes |
-| hold at SS and FF | slack >= 0 | +17.4 ps SS, +10.4 ps FF after the clock tree; -6.5 ps FF at global route | pass 2 `cts`, `grt` | no (estimate) |
+| hold at SS and FF | slack >= 0 | +10.4 ps FF after the clock tree; -6.5 ps FF at global route; -14.1 ps FF, 37 endpoints, on the routed database (extracted) | pass 2 `cts`, `grt`, `route 2` | no |
 | load lookups per cycle | >= 3 | 3.000 | bench `test=workload` | yes |
 | store addresses per cycle | >= 2 | 2.000 | bench `test=workload` | yes |
 | store data per cycle | >= 2 | 2.000 | bench `test=workload` | yes |
