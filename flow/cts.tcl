@@ -116,6 +116,37 @@ foreach inst $originals {
 log_step "[llength $originals] gates, [llength $clock_gates] copies"
 
 # ----------------------------------------------------------------------------
+# Test enable of the gates
+# ----------------------------------------------------------------------------
+# Cloning put every copy's SE pin on its gate's branch of scan_en_i, whose
+# loads then spread along the strip: routed, these pins reached 0.72 ns of
+# slew at the slow corner against 0.20 ns estimated at placement. The SE pins
+# are therefore regrouped by location, each cluster behind a buffer of its
+# own fed from the port, and repair below buffers the port's net.
+set test_enable [[$block findBTerm scan_en_i] getNet]
+set enable_pins {}
+foreach gate $clock_gates {
+    set iterm [$gate findITerm SE]
+    lassign [$iterm getAvgXY] found x y
+    $iterm disconnect
+    lappend enable_pins [list $iterm $x $y]
+}
+set enable_buffers 0
+foreach cluster [split_cluster $enable_pins $gate_cluster_flops [dbu $gate_cluster_span]] {
+    lassign [centroid $cluster] x y
+    set name test_enable_$enable_buffers
+    set buffer [odb::dbInst_create $block [$db findMaster $delay_buffer] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $test_enable
+    [$buffer findITerm Y] connect $net
+    foreach member $cluster { [lindex $member 0] connect $net }
+    incr enable_buffers
+}
+log_step "$enable_buffers test enable buffers"
+
+# ----------------------------------------------------------------------------
 # Enable nets
 # ----------------------------------------------------------------------------
 # The copies share their gate's enable, which now runs across the strip
@@ -152,7 +183,11 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} { lappend fixed_boxes [$inst getBBox] }
 }
 foreach blockage [$block getBlockages] { lappend fixed_boxes [$blockage getBBox] }
-set rows [$block getRows]
+# Orientation of each row by its lower edge; rows that macros cut share one
+set row_orients {}
+foreach row [$block getRows] {
+    dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
 
 proc overlaps_fixed {x0 y0 x1 y1} {
     foreach box $::fixed_boxes {
@@ -194,7 +229,7 @@ proc clock_buffer {name master x y input_net {status PLACED}} {
         set y0 [expr {$row_y0 + $row * $height}]
         set x0 [expr {[$::core xMin] + $column * $site}]
     }
-    $inst setOrient [[lindex $::rows [expr {($y0 - $row_y0) / $height}]] getOrient]
+    $inst setOrient [dict get $::row_orients $y0]
     $inst setLocation $x0 $y0
     $inst setPlacementStatus $status
     if {$status ne "PLACED"} { lappend ::fixed_boxes [$inst getBBox] }
