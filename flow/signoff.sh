@@ -81,5 +81,12 @@ bad_case scan_chain_cut python3 tests/scan/scan_shift.py --case tests/cases/scan
     --work "${FLOW_DIR:-build/flow}/scan_case"
 check scan_shift python3 tests/scan/scan_shift.py
 
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+# No control output may be unknown after reset; the target runs its bad case
+# first
+check fourstate make --no-print-directory fourstate
+
 record "make signoff: $failures failed"
 [ $failures -eq 0 ]
