@@ -329,8 +329,11 @@ count and sets the outline at 50%.
 
 The macros stand in one row along the south edge, flush with it. They form
 four groups of four, from west to east the groups of ``fwd0``, ``fwd1``,
-``fwd2`` and the drain, with a gap at the middle of the south edge between
-the ``fwd1`` and ``fwd2`` groups. All macro pins lie on one 16.8 um edge on
+the drain and ``fwd2``, with a gap at the middle of the south edge between
+the ``fwd1`` and drain groups. Each load port's address and result pins
+stand above its own group (section 6.4), so a load's read address and read
+data stay within its slice of the strip, and the drain group is next to
+the drain pins in the gap. All macro pins lie on one 16.8 um edge on
 M4, so each group is two mirrored pairs whose pin edges face a shared
 channel.
 
@@ -373,9 +376,9 @@ north and south edges and on M4 for the west and east edges.
 =====  ==========================================  =====  =====  ============
 Edge   Ports in order                              Pins   Layer  Edge use, um
 =====  ==========================================  =====  =====  ============
-north  ``ld0``, ``ld1``, ``ld2``, ``sta0``,        716    M5     103 of 270
-       ``sta1``, ``std0``, ``std1``, ``fwd0``,
-       ``fwd1``, ``fwd2``
+north  ``ld0``, ``fwd0``, ``ld1``, ``fwd1``,       716    M5     103 of 270
+       ``sta0``, ``sta1``, ``std0``, ``std1``,
+       ``ld2``, ``fwd2``
 south  ``drn``, ``core_rst_ni``, ``core_clk_i``,   132    M5     19, in the
        ``flush``                                                 gap
 west   ``ret``, ``cred``, ``disp``                 256    M4     37 of 68

@@ -65,8 +65,10 @@ set aspect_ratio     4.0
 set core_margin_y    0.54
 set core_margin_x    2.16
 
-# Macro row along the south edge, one group of four copies for each read port
-set macro_read_order    {0 1 2 3}
+# Macro row along the south edge, one group of four copies for each read
+# port, west to east fwd0, fwd1, drain, fwd2. The drain group stands east of
+# the gap that holds the drain pins.
+set macro_read_order    {0 1 3 2}
 set macro_halo          1.08
 set hold_buffer         BUFx2_ASAP7_75t_L
 set hold_buffers_per_pin 5
@@ -74,14 +76,15 @@ set channel_density     0.6
 set tap_distance        25
 
 # Pins: each side lists its ports in placement order, west to east or
-# south to north
+# south to north. Each load port and its result port stand above the
+# macro group that serves them, and the store ports above the middle.
 set pin_layer(north)  M5
 set pin_layer(south)  M5
 set pin_layer(west)   M4
 set pin_layer(east)   M4
 set pin_pitch_tracks  3
 set pin_sides {
-    north {ld0_* ld1_* ld2_* sta0_* sta1_* std0_* std1_* fwd0_* fwd1_* fwd2_*}
+    north {ld0_* fwd0_* ld1_* fwd1_* sta0_* sta1_* std0_* std1_* ld2_* fwd2_*}
     south {drn_* core_rst_ni core_clk_i flush_*}
     west  {ret_* cred_* disp_*}
     east  {apb_* scan_en_i test_mode_i scan_*}

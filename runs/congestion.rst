@@ -66,3 +66,42 @@ the first full pass from -50 ps to +3 ps. The row itself stays the most
 crowded place: a floorplan with more room between the groups, or the
 write registers split by group, are the next steps if detailed routing
 does not converge there.
+
+4 Pin order and cell padding
+============================
+
+The trials of section 2 left the routing demand almost where it was, so
+the next trials looked at the data flow. With the north pins in the order
+``ld0`` to ``ld2``, the store ports, then ``fwd0`` to ``fwd2``, every load
+entered in the west third of the strip and left in the east third, while
+its macro group could be anywhere along the row. In the new order each
+load port and its result port stand above the group that serves them, the
+store ports above the middle, and the drain group moves next to the gap
+that holds the drain pins (``flow/config.tcl``, ``doc/lsq.rst`` section
+6.4).
+
+Both placements below come from the flow of commit ``0411ab8`` (pass 3 in
+``README.rst``); the second only changes the pin and group order. Each
+placed database was routed globally with five overflow iterations on the
+adjustments of ``flow/config.tcl``, before the clock tree. The table below
+compares them.
+
+=============================================  ========  ===========  ============  ===============
+Placement                                      Overflow  Wire, um     HPWL, um      Setup WNS, ps
+=============================================  ========  ===========  ============  ===============
+loads west, results east (pass 3)              594       1,613,288    1,164,991     -139.4
+each load and result above its group           338       1,592,990    1,141,264     -93.8
+=============================================  ========  ===========  ============  ===============
+
+The overflow falls by 43%, mostly on M6 (418 to 216), and the placement
+slack improves by 46 ps, but the total demand moves by only 1.3%. The
+floorplan check passes on the new placement. The order is taken into the
+flow for the next pass.
+
+Padding of one site on each side of every cell was tried on the clock tree
+database of pass 2, to give the pin access on M2 more room. Legalization
+moved cells by 5.1 um at most and added 1% to the wire length, but the
+global route left 1,097 overflows against 865 without padding, and the
+first pass of the detailed router stood at 26,500 violations halfway,
+against 26,021 without padding at the same point. The run was stopped
+there, and padding was not taken.
