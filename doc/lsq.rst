@@ -400,9 +400,17 @@ joined to the M8 straps by via stacks.
 7 Power grid and IR drop
 ========================
 
-The followpin rails on M1 and M2 feed the cells, and straps of 1.6 um on
-M8 and M9 spread the supply over the strip. The M9 straps run north to
-south across the full height and are the block's supply pins.
+The followpin rails on M1 and M2 feed the cells, and straps on M8 and M9
+spread the supply over the strip. The M9 straps, 1.6 um wide and 21.6 um
+apart for each net, run north to south across the full height and are the
+block's supply pins. Every rail reaches the M9 straps of its net by a via
+stack of three cuts a layer, and those stacks pass through M8, which runs
+along the rails. The M8 straps are therefore 0.4 um wide, each centred on
+a rail of its own net, one pair every 2.7 um, so that the stacks of the
+other net's rails, one row away, pass beside them. A wider strap covers
+rails of both nets, and their stacks short VDD to VSS. The M8 straps give
+each net about 15% of the layer, as the earlier 1.6 um straps 10.8 um
+apart did.
 
 The specification allows a static drop of 3% per rail, which is 21 mV at
 the typical corner's 0.70 V, with 1.5 mW for each macro (24 mW, about

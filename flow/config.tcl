@@ -99,7 +99,9 @@ set power_layers     {M8 M9}
 
 # Straps: width, pitch and offset in um; each net gets one strap a pitch
 set strap(M9)        {1.600 21.600 5.400}
-set strap(M8)        {1.600 10.800 2.700}
+# M8 runs along the rails, so each M8 strap lies on a rail of its own net
+# and is narrow enough for the other net's rail stacks to pass beside it
+set strap(M8)        {0.400 2.700 1.620}
 set strap(macro_M5)  {0.120 1.200 0.300}
 
 # ----------------------------------------------------------------------------
