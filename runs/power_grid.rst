@@ -3,9 +3,9 @@
 .. Power grid shorts and via rules
 .. ===========================================================================
 
-==============================
+===============================
 Power grid shorts and via rules
-==============================
+===============================
 
 1 Finding
 =========
