@@ -322,7 +322,9 @@ total                                                   8,614
 At 50% this needs 17,230 um2, or 262 x 66 um at 4:1. The first estimate is
 rounded up to a core of about 270 x 68 um (252 rows of 0.27 um), which is
 47% at this count. The first synthesis with the scan netlist replaces the
-count and sets the outline at 50%.
+count and sets the outline at 50%. The buffers of synthesis are removed
+before the count, since repair after global placement buffers the large
+fanouts again by location.
 
 6.2 Macro row
 -------------

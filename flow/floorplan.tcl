@@ -6,6 +6,13 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_lefs
 load_stage scan
+
+# Synthesis buffers every large fanout without knowing where its loads will
+# stand. Those trees are taken out before the core is sized, and repair
+# after global placement buffers by location. Global routing then needed
+# 17% less wire on a 6% smaller core (runs/congestion.rst section 5).
+remove_buffers
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -16,7 +23,8 @@ proc snap {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
 # ----------------------------------------------------------------------------
 # Core size
 # ----------------------------------------------------------------------------
-# Cell area is counted on the scan netlist, macros included
+# Cell area is counted on the scan netlist without its synthesis buffers,
+# macros included
 set cell_area  0.0
 set macros     {}
 foreach inst [$block getInsts] {

@@ -105,3 +105,28 @@ global route left 1,097 overflows against 865 without padding, and the
 first pass of the detailed router stood at 26,500 violations halfway,
 against 26,021 without padding at the same point. The run was stopped
 there, and padding was not taken.
+
+5 Synthesis buffers
+===================
+
+Synthesis maps with a delay script that builds buffer trees for large
+fanouts (9,983 buffers), before any cell has a place. Placement then has
+to put each tree's buffers somewhere between loads that end up far apart.
+In this trial ``remove_buffers`` took them out at the start of the
+floorplan stage, on the flow of section 4 with the new pin order. The core
+is sized on the netlist without them, so it came out 6% smaller, and
+repair after global placement buffered the large fanouts by location. The
+table below compares the two placements, routed globally as in section 4.
+
+=============================  ========  ===========  ======  ===========  ===============
+Placement                      Overflow  Wire, um     Usage   Instances    Setup WNS, ps
+=============================  ========  ===========  ======  ===========  ===============
+synthesis buffers kept         338       1,592,990    54.3%   93,567       -93.8
+synthesis buffers removed      191       1,325,115    46.9%   87,912       -166.2
+=============================  ========  ===========  ======  ===========  ===============
+
+Global routing needs 17% less wire, and the demand falls on every layer
+(M4 from 66.6% to 60.3%, M6 from 61.8% to 50.7% of their resources). The
+placement misses setup by 72 ps more, with a total of -10.6 ns against
+-3.7 ns, which is left to the repair after the clock tree. The removal is
+taken into the flow.
