@@ -105,11 +105,11 @@ foreach placement $placed { odb::dbSBox_create {*}$placement }
 # ----------------------------------------------------------------------------
 # M8 strap check
 # ----------------------------------------------------------------------------
-# A strap must be centred on a rail of its own net, and its edge must clear
-# the V8 pad of the neighbouring rail of the other net by the M8 spacing.
+# No rail of the other net may come within the M8 spacing of a strap, or its
+# stack's V8 pad would touch the strap. A strap at the core edge is cut
+# back to the core and only gets further from those rails.
 set tech [ord::get_db_tech]
 set clearance [expr {[[$tech findLayer M8] getSpacing] + [[$tech findLayer V8] getWidth] / 2}]
-set row_pitch [expr {round($row_height * $dbu)}]
 foreach net {VDD VSS} {
     set rails($net) {}
     set straps($net) {}
@@ -117,24 +117,30 @@ foreach net {VDD VSS} {
         foreach box [$swire getWires] {
             if {[$box isVia]} continue
             set layer [[$box getTechLayer] getName]
-            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {$layer eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} { lappend rails($net) $centre }
-            if {$layer eq "M8" && [$box getWireShapeType] eq "STRIPE"} { lappend straps($net) [list $centre [$box getDY]] }
+            if {$layer eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+                lappend rails($net) [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            if {$layer eq "M8" && [$box getWireShapeType] eq "STRIPE"} {
+                lappend straps($net) [list [$box yMin] [$box yMax]]
+            }
         }
     }
 }
 
 set misplaced {}
-foreach net {VDD VSS} {
+foreach {net other} {VDD VSS VSS VDD} {
     foreach strap_box [lsort -unique $straps($net)] {
-        lassign $strap_box centre height
-        if {$centre ni $rails($net) || $height / 2 + $clearance > $row_pitch} {
-            lappend misplaced "$net at y [expr {double($centre) / $dbu}], [expr {double($height) / $dbu}] um"
+        lassign $strap_box bottom top
+        foreach rail [lsort -unique $rails($other)] {
+            if {$rail > $bottom - $clearance && $rail < $top + $clearance} {
+                lappend misplaced "$net at y [expr {double($bottom) / $dbu}] to [expr {double($top) / $dbu}] um"
+                break
+            }
         }
     }
 }
 if {[llength $misplaced]} {
-    error "[llength $misplaced] M8 straps off their rails or too wide for the stacks beside them: [lrange $misplaced 0 2]"
+    error "[llength $misplaced] M8 straps reach the rail stacks of the other net: [lrange $misplaced 0 2]"
 }
 
 write_stage pdn
