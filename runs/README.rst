@@ -17,7 +17,11 @@ the doubled M4 track grid of ``route.rst`` section 5. Pass 1 and pass 2
 are full passes of the RTL of commit ``42fd749`` on the corrected
 floorplan; pass 2 also has the stitching fix of ``equivalence.rst``, the
 clock tree of ``cts.rst`` section 5, a placement density of 0.55 and the
-write taps (``congestion.rst``). Slack is at the slow corner (SS) for
+write taps (``congestion.rst``). Pass 3 is the first complete ``make
+signoff`` (``route.rst`` section 7), and its timing on the routed
+database is sign-off's, with its own extraction. Pass 4 adds the pin
+order, the removal of the synthesis buffers and the power grid fix, and
+was stopped in detailed routing (``route.rst`` section 8). Slack is at the slow corner (SS) for
 setup and at the fast corner (FF) for hold, with the parasitics of the
 stage: placement estimates up to the clock tree, global route estimates at
 global route. Area is that of the standard cells and macros, without taps
@@ -45,6 +49,14 @@ pass 2, cts        clock tree      -14.0      -0.04      +10.4      not run   no
 pass 2, grt        global route    -28.8      -0.35      -6.5       865       not run  15,307
 pass 2, route 16   detailed, 1st   not timed  not timed  not timed  865       96,222   15,307
 pass 2, route 2    GDS, dirty      not timed  not timed  not timed  865       62,508   15,307
+pass 3, place      placement       -139.4     -3.5       not run    not run   not run  14,292
+pass 3, cts        clock tree      -14.1      -0.04      +10.4      not run   not run  15,316
+pass 3, grt        global route    -94.0      -2.6       -27.4      757       not run  15,316
+pass 3, route 4    GDS, sign-off   -318.9     -40.7      -32.6      757       25,851   15,316
+pass 4, place      placement       -166.2     -10.6      not run    not run   not run  14,741
+pass 4, cts        clock tree      -11.0      -0.13      +13.2      not run   not run  15,844
+pass 4, grt        global route    -80.1      -2.0       +0.5       143       not run  15,844
+pass 4, route      detailed, 2nd   not timed  not timed  not timed  143       25,979   15,844
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records
@@ -62,5 +74,7 @@ Record                    Content
 ``route.rst``             global and detailed routing, dead drivers, GDS,
                           the doubled M4 track grid
 ``equivalence.rst``       dead tie buffers on the scan outputs
-``congestion.rst``        global route overflow, placement density trials
+``congestion.rst``        global route overflow, placement density, pin
+                          order, padding and synthesis buffer trials
+``power_grid.rst``        VDD to VSS short and via rules of the grid
 ========================  ================================================

@@ -219,3 +219,128 @@ most of it. The slew misses are on the test enable pins of the clock gate
 copies: cloning the gates multiplied the loads of ``scan_en_i``, which
 repair leaves alone because the flow holds that net free of case
 analysis only for setup. Both are the next work with the routing.
+
+The slew explanation above was wrong. ``scan_en_i`` is free of case
+analysis in the flow and was repaired like any other net; each gate's
+branch of it met the limit at placement parasitics (about 0.20 ns) and
+reached 0.72 ns once routed across the strip. Section 7 gives the fix.
+
+7 Pass 3
+========
+
+Pass 3 is the first complete ``make signoff``: every stage from synthesis
+to GDS and the whole sign-off run, from a clean checkout of commit
+``0411ab8`` with an empty build folder, on 8 threads. It has the RTL of
+pass 2 and three flow changes: the fixed clock buffers take the
+orientation of their own row (the row list, which the macros split into
+1,109 rows, had been indexed by row number), the gates' SE pins are
+regrouped by location behind 92 buffers fed from ``scan_en_i``, and the
+detailed router runs four iterations, which bounds the stage to about
+two hours.
+
+The stages before detailed routing gave the figures of pass 2 again:
+setup -14.1 ps and hold +10.4 ps at the fast corner after the clock tree,
+757 global route overflows, mostly on M6 and M4. The detailed router did
+not converge in four iterations; the third made things worse and the
+fourth, whose settings differ, took off more than half::
+
+    iteration   violations   time
+    0           94,575       27 min
+    1           61,382       25 min
+    2           68,905       26 min
+    3           25,851       24 min
+
+The sign-off run took 45 minutes and ended::
+
+    SIGNOFF FAIL lsq (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The function checks (design, bench, coverage, mutants, gate simulation of
+the final netlist in all 12 runs, equivalence with the synthesized
+netlist and the RTL, structure, crossings, size), the layout checks
+placement, macros and grid (which failed in pass 2 on the clock buffers'
+orientation), power, corners, parasitics and the constraint checks
+passed. The failures are below, each with its line from the report.
+
+Routing and layout are as dirty as the router left them::
+
+    fail shorts: 6649 shorts: _062195_ to u_lq.bound_older_q[22] on M2 at 38.655 39.879 um, ...
+    fail lvs shorts: 902 shorts: VDD to VSS to _000036_ to _000037_ ..., apb_prdata_o[0] to u_sq.entry_older[79], ...
+    drc: 6,366 markers in 22 rules on 62 of 306 windows, 58,729 more in rules that stock blocks break too
+
+Part of the deck's markers and the VDD to VSS short come from the power
+grid itself, found in this pass and fixed after it (``power_grid.rst``).
+
+Timing, with sign-off's extraction of a route that still holds shorts::
+
+    fail setup/func/SS: -0.31895 ns, ld_addr[100]$_DFF_P_/QN to u_sq.youngest_q[69]$_DFF_P_/D; 437 of 24429 endpoints miss, by 40.67 ns in all
+    fail hold/func/FF: -0.032628 ns, u_sq.g_entry[15].id_reg[7]$_DFF_P_/QN to u_sq.addr_q[483]$_DFF_P_/SI; 110 of 24422 endpoints miss
+    fail output_setup/func/SS: -0.019603 ns, core_rst_ni to flush_valid_o; 1 of 576 endpoints miss
+    fail port_skew/func/SS/core_clk: 0.068636 ns (at most 0.0588), drn_valid$_SDFFE_PN0P_/CLK at 0.3884, mean 0.3198
+    fail slew/func/TT: 61.161 ps (at most 60), u_sq.g_entry[30].id_reg[1]$_DFF_P_/CLK; 10 of 11365 pins over
+    fail slew/func/SS: 2185 pins over; worst _085079_/A 0.5562 ns (at most 0.32)
+    fail port_buffers: 65 ports meet logic with no buffer or pad between: cred_load_o[0], ...
+    fail drop/VDD: 3.2524 % (at most 3), 22.8 mV at u_sdata.g_read[3].g_write[1].g_half[0].u_sram.u_macro (287.404, 9.12)
+
+The worst setup path runs from a load address register through the
+store queue compare to the youngest-store register, 1.38 ns of data
+with a launch clock 61 ps later than the capture clock. Its cells are
+sized for placement parasitics, and with routed wires several of them
+drive far more than they were sized for::
+
+       Cap      Slew     Delay      Time   Description
+    21.7434    0.2181    0.1489    0.5110 v ld_addr[100]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    19.7684    0.2847    0.2172    0.7282 ^ _094338_/Y (INVx1_ASAP7_75t_L)
+    28.5188    0.3158    0.1330    1.2040 ^ _095520_/Y (OR5x1_ASAP7_75t_SL)
+    19.8260    0.2759    0.1702    1.5558 ^ _129815_/Y (INVx1_ASAP7_75t_L)
+                                  1.7380   data arrival time
+                                 -0.3189   slack (VIOLATED)
+
+The output setup miss is a NOR2x1 that drives 43 fF of wire to
+``flush_valid_o`` with no buffer at the port, one of the 65 ports that
+``port_buffers`` lists. The gates' test enable pins are no longer among
+the slew misses. The
+block's own checks gave outline, utilization (49.7% at the floorplan),
+SLVT share (16.0%) and hold buffer area (4.1%) within their targets. The
+clock report with sign-off's slow-corner parasitics puts core_clk
+insertion at 294.3 to 449.7 ps and skew at 155.3 ps, against 349.0 and
+67.3 ps at placement parasitics, so the routed clock wires are far
+slower than the tree was built for; the macro clock pins sit at 334 to
+417 ps, and their reads complete 240 ps later by the macro's view.
+
+The table below compares pass 3 with pass 2 where both were measured.
+
+===================================  ==============  ==============
+Figure                               Pass 2          Pass 3
+===================================  ==============  ==============
+global route overflow                865             757
+detailed route violations            62,508 (2 it.)  25,851 (4 it.)
+setup slack at SS, ps                -253            -319
+hold slack at FF, ps                 -14             -33
+slew misses at SS, pins              2,037           2,185
+grid                                 fail (50 pins)  pass
+===================================  ==============  ==============
+
+The next pass carries the three changes made after this one: the pin and
+group order and the removal of the synthesis buffers
+(``congestion.rst`` sections 4 and 5), and the power grid fix.
+
+8 Pass 4
+========
+
+Pass 4 runs the flow of commit ``b16bd92`` (pin and group order,
+synthesis buffers removed, new power grid) from synthesis on, with the
+same RTL. Placement legalized 87,912
+instances at 57.7% utilization, with setup at -166.2 ps. After the clock
+tree and repair, setup is -11.0 ps at the slow corner (total -0.13 ns)
+and hold +13.2 ps at the fast corner, at 62.0% utilization. Global
+routing left 143 overflows against 757, with the demand down from 56.2%
+to 48.1% of the resources::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              566780        362500           63.96%             3 /  0 / 11
+    M4              743934        455974           61.29%             3 /  0 / 52
+    M6              625975        324531           51.84%             4 /  0 / 75
+    Total          4161356       1999595           48.05%            10 /  3 / 143
+
+The detailed router's first two iterations left 62,803 and 25,979
+violations, against 94,575 and 61,382 in pass 3.

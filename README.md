@@ -10,18 +10,30 @@ one committed store a cycle to the L1 store buffer. It is implemented flat
 on ASAP7 at 850 MHz (1.176 ns) as a 4:1 strip between the execution cluster
 (north) and the L1 data cache (south).
 
-![Placed block](runs/place.png)
+![Routed block, pass 3](runs/pass3_final.png)
 
-The picture shows the placed block of pass 2 (`runs/README.rst`): the
-macro row along the south edge in four groups, fwd0, fwd1, fwd2 and drain
-from west to east, with the write taps in rows above each group.
+The picture shows the routed block of pass 3 (`runs/README.rst`), the
+first complete `make signoff`: the macro row along the south edge in four
+groups, with the wires still holding the router's violations. Pass 3 was
+built from commit `0411ab8`; the floorplan has changed since (pin order,
+group order and the power grid, `runs/congestion.rst` sections 4 and 5,
+`runs/power_grid.rst`), and `runs/place.png` shows the new placement of
+pass 4.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (commit `42fd749`,
-`doc/lsq.rst` section 12). The flow runs from synthesis to GDS, but the
-first full pass has not yet produced a clean routed layout, and the full
-`signoff` run on a layout has not been completed.
+`doc/lsq.rst` section 12). The full `make signoff` has run once, from a
+clean checkout of commit `0411ab8` (pass 3, `runs/route.rst` section 7):
+every stage from synthesis to GDS, the whole `signoff` run and the
+block's own checks. It ended `SIGNOFF FAIL` with 21 checks passed and
+routing, ir, drc, lvs, slack, clocks and electrical failed; each miss
+stands in `signoff/pending` with its figure. Its main figures are in
+`runs/signoff.csv`, and the clock report of the routed block is
+`runs/pass3_clock_report.txt`. Of the block's own checks, the outline,
+utilization, Vt and hold buffer targets, the scan shift simulation and
+the four-state simulation passed, and the clock report failed (below).
+The run took 3 hours 42 minutes on 8 threads.
 
 Closed:
 
@@ -30,44 +42,44 @@ Closed:
 - The Murphi models of the protocol and of the pipelines (`make model`,
   both pass; each review fix turned off gives a counterexample).
 - The full-size RTL at `LQ_ENTRIES` = 32, the reference model and the
-  twelve-run testbench: `signoff run --only lock,design,bench,mutants,coverage`
-  passes (mutants 29 of 30 and 20 of 20, coverage 100% of lines and 98.7%
-  of branches).
-- Placed timing within 5% of the period on the trial netlist (WNS
-  -45.5 ps, commit `cc3bd48`), and the cell count.
-- Constraints for the `func` and `shift` modes; `signoff run --early` on
-  the placed database passes in both modes.
+  twelve-run testbench: bench, coverage (100% of lines, 98.7% of
+  branches) and mutants (29 of 30, 20 of 20) pass in pass 3.
+- Constraints for the `func` and `shift` modes; `signoff run --early`
+  passes on the placed database in both modes.
 - Scan chains stitched by location (15 core chains and one APB chain, none
-  ending on a synchronizer's first stage), the floorplan and scan check.
-- The clock tree to its targets at placement parasitics (insertion at most
-  349.0 ps, skew 67.3 ps, pass 2).
-- On the clock tree netlist of pass 2: equivalence with the synthesized
-  netlist and with the RTL, structure, crossings and gate-level simulation
-  of all twelve runs pass in `signoff`.
-- The hand-off view target (`make views`), tried on the clock tree
-  database only.
+  ending on a synchronizer's first stage), the floorplan and scan check,
+  and the scan shift simulation of the final netlist (below).
+- On the final netlist of pass 3: gate-level simulation of all twelve runs,
+  equivalence with the synthesized netlist and with the RTL, structure,
+  crossings, size, placement, macros, supply grid connections, power,
+  corners, parasitics and the constraint checks pass in `signoff`.
+- Outline (4.000:1), starting utilization (49.7%), SLVT share (16.0%) and
+  hold buffer area (4.1%) by `tests/check_targets.tcl` on pass 3.
 
-Open:
+Open (pass 3 figures, `signoff/pending`):
 
-- Routing: global routing overflows along the macro row (865 overflows
-  after five iterations, pass 2) and is left to the detailed router. A
-  16-iteration detailed route could not end in the time of this pass; a
-  two-iteration route (pass 2) left 62,508 violations. Fill and the GDS
-  were written from that dirty database. The row band and the M2 pin
-  access need more room (`runs/congestion.rst` section 3).
-- The fixed clock trunk and tap buffers of the clock tree stage have their
-  supply pins cut off from the rails (signoff `grid` on pass 2: 50 pins on
-  each of VDD and VSS). They must be placed in their row's orientation.
-- Timing on the routed database of pass 2 (sign-off's own extraction, on
-  wires that still hold shorts): setup misses by 253 ps at the slow corner
-  on the store queue search (523 endpoints), hold by 14 ps at the fast
-  corner (37 endpoints), and 2,037 pins break the slew limit, worst the
-  test enable pins of the clock gate copies (`runs/route.rst` section 6).
-- The full `make signoff` run: only placement, macros, grid and the timing
-  group were run on the pass 2 database (placement, macros, corners and
-  parasitics pass; grid, slack and electrical fail as above). IR drop,
-  DRC, LVS, power, gate simulation of the routed netlist, the hand-off
-  views from a routed database and the ECO stage are still to come.
+- Routing: 25,843 router violations and 6,649 shorts after four
+  detailed-route iterations; global routing left 757 overflows. The pin
+  and group order and the removal of the synthesis buffers, judged at
+  global route, cut the overflows to 143 and the first two detailed-route
+  iterations from 94,575 and 61,382 to 62,803 and 25,979 violations (pass
+  4, stopped in detailed routing).
+- DRC (6,366 markers on the sampled windows) and LVS (902 shorts): the
+  routing shorts, and the power grid, whose M8 straps shorted VDD to VSS
+  and whose via stacks broke six of the deck's rules. The grid is fixed
+  and passes the deck and the short check on a grid-only layout
+  (`runs/power_grid.rst`); no routed layout has the new grid yet.
+- Timing on the routed database (sign-off's extraction, on wires that
+  still hold shorts): setup -319 ps at the slow corner on the store queue
+  search, hold -33 ps at the fast corner, slew on 2,185 pins, port skew
+  at `drn_valid`, clock slew 61 ps on 10 pins, 65 ports on logic with no
+  buffer. There is no ECO stage yet.
+- Clock tree: with extracted parasitics the core clock's insertion delay
+  reaches 449.7 ps and its skew 155.3 ps (349.0 and 67.3 ps at placement
+  parasitics), so the tree must be built for the routed clock wires.
+- IR drop: 3.25% on VDD at a drain group macro, against 3%, with the old
+  M8 straps.
+- The hand-off views have been tried on a clock tree database only.
 - Size: the block synthesizes to far more than the planned 51,000 cells
   even at the smallest load queue that the architects accept (see the
   table). No logic was added or left in to reach a size.
@@ -106,39 +118,43 @@ Weaknesses known and left as they are:
 - Three branches are not covered: the `test_mode_i` path of the reset
   synchronizer, and two waits in `lsq_csr` for a handshake still open,
   which the specification's clock ratio never reaches.
+- The drc check reads 62 of the die's 306 windows; the others were not
+  checked.
 
 ## Targets and measured results
 
-Figures come from the runs named in the run column, each with its commit;
-`runs/README.rst` has every run. Pass 2 is the full pass of the frozen RTL
-(`42fd749`) with the flow of commit `39a6155` up to the clock tree. Figures
-at placement and the clock tree use placement parasitics, those at global
-route its estimates; none is from extracted parasitics yet, so all timing
-figures here are estimates of what sign-off will see. Figures that rest on
-the macros' typical-only timing view are estimates too.
+Figures come from the runs named in the run column; `runs/README.rst` has
+every run. Pass 3 is the complete `make signoff` of commit `0411ab8`, and
+its timing figures come from sign-off's own extraction of a routed
+database that still holds the router's shorts. Figures that rest on the
+macros' typical-only timing view are estimates.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | WNS -14.0 ps after the clock tree and repair; -28.8 ps at global route; -253 ps on the routed database with its shorts (extracted) | pass 2 `cts`, `grt`, `route 2` | no |
-| placed timing within 5% of the period | WNS >= -59 ps | -45.5 ps (`cc3bd48`), -50.3 ps (`42fd749`, density 0.60) | `place`, pass 1 | yes |
-| hold at SS and FF | slack >= 0 | +10.4 ps FF after the clock tree; -6.5 ps FF at global route; -14.1 ps FF, 37 endpoints, on the routed database (extracted) | pass 2 `cts`, `grt`, `route 2` | no |
-| load lookups per cycle | >= 3 | 3.000 | bench `test=workload` | yes |
-| store addresses per cycle | >= 2 | 2.000 | bench `test=workload` | yes |
-| store data per cycle | >= 2 | 2.000 | bench `test=workload` | yes |
-| drains per cycle | >= 1 | 1.000 | bench `test=workload` | yes |
-| forward latency | <= 6 cycles | 6 in every run | bench, all runs | yes |
-| cells | about 51,000 planned, 102,000 ceiling | 86,545 synthesized; 93,478 placed and 103,470 after the clock tree, taps included | pass 2 | over plan |
-| outline | 4:1, long edges north and south | core 329.4 x 82.35 um, die 333.72 x 83.43 um, 4.000:1 | pass 2 `check_targets` | yes |
-| starting utilization | 50% | 49.7% at floorplan, 56.4% after the clock tree | pass 2 `check_targets` | yes |
-| signal and power layers | M1 to M7 signals, M8 and M9 power | signals only on M2 to M7, straps on M8 and M9, supply pins on M9 | `check-floorplan` | yes (placement) |
-| SLVT share | <= 28% of cells | 16.0% of standard cells | pass 2 `cts` | yes (before routing) |
-| insertion delay, skew | <= 350 ps, <= 80 ps | 349.0 ps at most, 67.3 ps skew (apb_clk 239.8 ps, 3.3 ps) | pass 2 `cts`, `check_clock` | yes (estimate) |
-| hold buffers | < 10% of cell area | 7,603 buffers, 4.1% of cell area | pass 2 `cts`, `check_targets` | yes (before routing) |
-| static IR drop | <= 3% per rail at 1.5 mW a macro | not run | | open |
-| port budgets, uncertainty, derates, case analysis | the specification's | `signoff --early`: sdc, constrained and exceptions pass in both modes | `early` | yes |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff --only mutants`, `4777187` | yes |
-| coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | `signoff --only coverage`, `4777187` | yes |
-| equivalence, structure, crossings, gate simulation | pass | pass on the clock tree netlist | pass 2 `cts` | yes (before routing) |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | -318.9 ps, 437 endpoints (routed, extracted); -14.1 ps after the clock tree | pass 3 | no |
+| hold at SS and FF | slack >= 0 | -32.6 ps FF (110 endpoints), -11.9 ps SS (21) (routed, extracted); +10.4 ps FF after the clock tree | pass 3 | no |
+| port budgets | the specification's | output setup -19.6 ps, core_rst_ni to flush_valid_o; port skew 68.6 ps at drn_valid against 58.8 | pass 3 | no |
+| load lookups per cycle | >= 3 | 3.000 | pass 3, bench `test=workload` | yes |
+| store addresses per cycle | >= 2 | 2.000 | pass 3, bench `test=workload` | yes |
+| store data per cycle | >= 2 | 2.000 | pass 3, bench `test=workload` | yes |
+| drains per cycle | >= 1 | 1.000 | pass 3, bench `test=workload` | yes |
+| forward latency | <= 6 cycles | 6 in every run | pass 3, bench | yes |
+| cells | about 51,000 planned, 102,000 ceiling | 86,545 synthesized, 99,661 standard cells placed and routed | pass 3 | over plan, under ceiling |
+| outline | 4:1, long edges north and south | core 329.4 x 82.35 um, die 333.72 x 83.43 um, 4.000:1 | pass 3 `check_targets` | yes |
+| starting utilization | 50% | 49.7% at floorplan, 56.5% routed | pass 3 `check_targets` | yes |
+| signal and power layers | M1 to M7 signals, M8 and M9 power | signals only on M2 to M7, straps on M8 and M9, supply pins on M9 | `check-floorplan` | yes |
+| SLVT share | <= 28% of cells | 16.0% | pass 3 `check_targets` | yes |
+| insertion delay, skew | <= 350 ps, <= 80 ps | core_clk 449.7 ps at most, skew 155.3 ps (extracted); 349.0 and 67.3 ps at placement parasitics; apb_clk 287.4 and 4.0 ps | pass 3 `check_clock` | no |
+| hold buffers | < 10% of cell area | 7,597 buffers, 4.1% | pass 3 `check_targets` | yes |
+| static IR drop | <= 3% per rail at 1.5 mW a macro | VDD 3.25% (22.8 mV) | pass 3 | no |
+| slew, capacitance | the kit's limits | 2,185 slew and 10 capacitance misses at SS | pass 3 | no |
+| DRC, LVS | clean | 6,366 deck markers on 62 windows, 902 shorts | pass 3 | no |
+| global route overflow | 0 before detailed routing | 757 (pass 3), 143 (pass 4) | pass 3, pass 4 | no |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | pass 3 | yes |
+| coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | pass 3 | yes |
+| equivalence, structure, crossings, gate simulation | pass | pass on the final netlist | pass 3 | yes |
+| scan shift through every chain | every chain flushes | all 16 chains flush (15 chains of 753 or 754 flops and one of 52), and a cut chain fails | pass 3 `scan_shift` | yes |
+| four-state simulation | no control output unknown after reset | 8,000 checks, 0 unknown, and the bad case fails | pass 3 `fourstate` | yes |
 | Murphi models | pass, each under 5 minutes | both pass, longest 94 s | `make model` | yes |
 
 ## Tools
