@@ -300,7 +300,10 @@ The output setup miss is a NOR2x1 that drives 43 fF of wire to
 ``port_buffers`` lists. The gates' test enable pins are no longer among
 the slew misses. The
 block's own checks gave outline, utilization (49.7% at the floorplan),
-SLVT share (16.0%) and hold buffer area (4.1%) within their targets. The
+SLVT share (16.0%) and hold buffer area (4.1%) within their targets, and
+the scan shift simulation of the final netlist flushed all 16 chains
+after its cut-chain case had failed; the four-state simulation passed.
+The whole ``make signoff`` took 3 hours 42 minutes. The
 clock report with sign-off's slow-corner parasitics puts core_clk
 insertion at 294.3 to 449.7 ps and skew at 155.3 ps, against 349.0 and
 67.3 ps at placement parasitics, so the routed clock wires are far
