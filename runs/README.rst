@@ -21,7 +21,8 @@ write taps (``congestion.rst``). Pass 3 is the first complete ``make
 signoff`` (``route.rst`` section 7), and its timing on the routed
 database is sign-off's, with its own extraction. Pass 4 adds the pin
 order, the removal of the synthesis buffers and the power grid fix, and
-was stopped in detailed routing (``route.rst`` section 8). Slack is at the slow corner (SS) for
+its final database went through sign-off's layout and timing checks only
+(``route.rst`` section 8). Slack is at the slow corner (SS) for
 setup and at the fast corner (FF) for hold, with the parasitics of the
 stage: placement estimates up to the clock tree, global route estimates at
 global route. Area is that of the standard cells and macros, without taps
@@ -56,7 +57,7 @@ pass 3, route 4    GDS, sign-off   -318.9     -40.7      -32.6      757       25
 pass 4, place      placement       -166.2     -10.6      not run    not run   not run  14,741
 pass 4, cts        clock tree      -11.0      -0.13      +13.2      not run   not run  15,844
 pass 4, grt        global route    -80.1      -2.0       +0.5       143       not run  15,844
-pass 4, route      detailed, 2nd   not timed  not timed  not timed  143       25,979   15,844
+pass 4, route 4    GDS, sign-off   -201.0     -38.8      -2.2       143       6,057    15,844
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records

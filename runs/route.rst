@@ -345,5 +345,56 @@ to 48.1% of the resources::
     M6              625975        324531           51.84%             4 /  0 / 75
     Total          4161356       1999595           48.05%            10 /  3 / 143
 
-The detailed router's first two iterations left 62,803 and 25,979
-violations, against 94,575 and 61,382 in pass 3.
+The detailed router converged where pass 3 had not, in 74 minutes for
+the four iterations against 106, with 20% less wire (1,180,890 um
+against 1,470,498)::
+
+    iteration   pass 3 violations   pass 4 violations
+    0           94,575              62,803
+    1           61,382              25,979
+    2           68,905              26,975
+    3           25,851              6,057
+
+Fill, the final database and the GDS followed, and sign-off was run on
+them for the layout and timing checks only (``--only grid,ir,drc,lvs,
+corners,parasitics,slack,clocks,electrical``); the function checks,
+routing and the block's own checks were not run on pass 4. The table
+below compares the two passes on the checks that both ran.
+
+===================================  ====================  ====================
+Check                                Pass 3                Pass 4
+===================================  ====================  ====================
+grid                                 pass                  pass
+ir, worst rail                       VDD 3.25%, fail       VSS 2.27%, pass
+lvs shorts                           902                   313
+drc, all judged rules                6,366 markers         479 markers
+drc, grid rules V6, V8, M8, M6       5,573 markers         29 markers
+setup slack at SS                    -318.9 ps, 437 ends   -201.0 ps, 699 ends
+hold slack, worst corner             -32.6 ps FF, 110      -13.5 ps SS, 1
+output setup at SS                   -19.6 ps              -18.8 ps
+slew misses at SS                    2,185 pins            2,411 pins
+ports with no buffer                 65                    68
+clocks (port skew, clock slew)       fail                  pass
+core_clk insertion, skew (report)    449.7 ps, 155.3 ps    347.2 ps, 49.2 ps
+===================================  ====================  ====================
+
+The drop is now 2.08% on VDD and 2.27% on VSS, so the M8 straps fed
+from their own rails serve the macros better than the old wide straps.
+The VDD to VSS short that LVS still reports runs through signal wires
+that the router shorted to both supplies, not through the grid. The grid
+markers left are V8 spacing and M8 length on the strap that the core's
+north edge cuts back at y = 80.4 um, and V6 spacing near the drain group
+at x = 220 um; the first needs the straps kept clear of the core edge.
+Setup still misses on the store queue search (``ld_boundary`` to
+``u_sq.youngest_q``), and the last hold miss is a scan input. With the
+route short of detours the clock tree keeps its targets:
+``tests/check_clock.tcl`` on sign-off's slow-corner parasitics gives
+core_clk insertion at most 347.2 ps and skew 49.2 ps, and apb_clk 258.8
+and 3.8 ps (``pass4_clock_report.txt``). The pictures below show the
+final database of pass 4 and the density of its global route guides.
+
+.. image:: pass4_final.png
+   :width: 100%
+
+.. image:: pass4_congestion.png
+   :width: 100%

@@ -10,15 +10,12 @@ one committed store a cycle to the L1 store buffer. It is implemented flat
 on ASAP7 at 850 MHz (1.176 ns) as a 4:1 strip between the execution cluster
 (north) and the L1 data cache (south).
 
-![Routed block, pass 3](runs/pass3_final.png)
+![Routed block, pass 4](runs/pass4_final.png)
 
-The picture shows the routed block of pass 3 (`runs/README.rst`), the
-first complete `make signoff`: the macro row along the south edge in four
-groups, with the wires still holding the router's violations. Pass 3 was
-built from commit `0411ab8`; the floorplan has changed since (pin order,
-group order and the power grid, `runs/congestion.rst` sections 4 and 5,
-`runs/power_grid.rst`), and `runs/place.png` shows the new placement of
-pass 4.
+The picture shows the routed block of pass 4 (`runs/README.rst`, commit
+`b16bd92`): the macro row along the south edge in four groups, fwd0,
+fwd1, drain and fwd2 from west to east, under the pins of their ports.
+Its wires still hold 6,057 of the router's violations.
 
 ## Status
 
@@ -34,6 +31,14 @@ stands in `signoff/pending` with its figure. Its main figures are in
 utilization, Vt and hold buffer targets, the scan shift simulation and
 the four-state simulation passed, and the clock report failed (below).
 The run took 3 hours 42 minutes on 8 threads.
+
+Pass 4 (commit `b16bd92`) has the floorplan and power grid changes made
+after pass 3 (`runs/congestion.rst` sections 4 and 5,
+`runs/power_grid.rst`). It was built to GDS and run through sign-off's
+layout and timing checks only (`runs/route.rst` section 8): grid, ir
+(2.27% at most), clocks and the clock report (347.2 ps, 49.2 ps
+extracted) pass there, and drc, lvs, slack and electrical still fail.
+The full `make signoff` has not been run on it.
 
 Closed:
 
@@ -61,24 +66,26 @@ Open (pass 3 figures, `signoff/pending`):
 - Routing: 25,843 router violations and 6,649 shorts after four
   detailed-route iterations; global routing left 757 overflows. The pin
   and group order and the removal of the synthesis buffers, judged at
-  global route, cut the overflows to 143 and the first two detailed-route
-  iterations from 94,575 and 61,382 to 62,803 and 25,979 violations (pass
-  4, stopped in detailed routing).
+  global route, cut the overflows to 143 and the violations after four
+  iterations to 6,057 (pass 4). More router iterations, and room around
+  the drain group where the guides are densest, are next.
 - DRC (6,366 markers on the sampled windows) and LVS (902 shorts): the
   routing shorts, and the power grid, whose M8 straps shorted VDD to VSS
-  and whose via stacks broke six of the deck's rules. The grid is fixed
-  and passes the deck and the short check on a grid-only layout
-  (`runs/power_grid.rst`); no routed layout has the new grid yet.
+  and whose via stacks broke six of the deck's rules. With the new grid
+  (pass 4) the grid's markers fall from 5,573 to 29, all on the strap that
+  the core's north edge cuts back and near the drain group, and LVS finds
+  313 shorts, all from routing.
 - Timing on the routed database (sign-off's extraction, on wires that
   still hold shorts): setup -319 ps at the slow corner on the store queue
   search, hold -33 ps at the fast corner, slew on 2,185 pins, port skew
   at `drn_valid`, clock slew 61 ps on 10 pins, 65 ports on logic with no
-  buffer. There is no ECO stage yet.
-- Clock tree: with extracted parasitics the core clock's insertion delay
-  reaches 449.7 ps and its skew 155.3 ps (349.0 and 67.3 ps at placement
-  parasitics), so the tree must be built for the routed clock wires.
-- IR drop: 3.25% on VDD at a drain group macro, against 3%, with the old
-  M8 straps.
+  buffer. Pass 4: setup -201 ps, hold -13.5 ps on one scan input, slew on
+  2,411 pins; port skew and clock slew pass. There is no ECO stage yet.
+- Clock tree: with extracted parasitics of the detoured pass 3 route the
+  core clock's insertion delay reached 449.7 ps and its skew 155.3 ps;
+  on pass 4 they are 347.2 and 49.2 ps, within the targets.
+- IR drop: 3.25% on VDD at a drain group macro in pass 3, with the old M8
+  straps; 2.27% in pass 4.
 - The hand-off views have been tried on a clock tree database only.
 - Size: the block synthesizes to far more than the planned 51,000 cells
   even at the smallest load queue that the architects accept (see the
@@ -131,9 +138,9 @@ macros' typical-only timing view are estimates.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | -318.9 ps, 437 endpoints (routed, extracted); -14.1 ps after the clock tree | pass 3 | no |
-| hold at SS and FF | slack >= 0 | -32.6 ps FF (110 endpoints), -11.9 ps SS (21) (routed, extracted); +10.4 ps FF after the clock tree | pass 3 | no |
-| port budgets | the specification's | output setup -19.6 ps, core_rst_ni to flush_valid_o; port skew 68.6 ps at drn_valid against 58.8 | pass 3 | no |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | -318.9 ps, 437 endpoints (routed, extracted); -14.1 ps after the clock tree; -201.0 ps, 699 endpoints in pass 4 | pass 3, pass 4 | no |
+| hold at SS and FF | slack >= 0 | -32.6 ps FF (110 endpoints), -11.9 ps SS (21) (routed, extracted); +10.4 ps FF after the clock tree; -13.5 ps SS, one endpoint, in pass 4 | pass 3, pass 4 | no |
+| port budgets | the specification's | output setup -19.6 ps, core_rst_ni to flush_valid_o; port skew 68.6 ps at drn_valid against 58.8; pass 4: output setup -18.8 ps, port skew within its limit | pass 3, pass 4 | no |
 | load lookups per cycle | >= 3 | 3.000 | pass 3, bench `test=workload` | yes |
 | store addresses per cycle | >= 2 | 2.000 | pass 3, bench `test=workload` | yes |
 | store data per cycle | >= 2 | 2.000 | pass 3, bench `test=workload` | yes |
@@ -144,11 +151,11 @@ macros' typical-only timing view are estimates.
 | starting utilization | 50% | 49.7% at floorplan, 56.5% routed | pass 3 `check_targets` | yes |
 | signal and power layers | M1 to M7 signals, M8 and M9 power | signals only on M2 to M7, straps on M8 and M9, supply pins on M9 | `check-floorplan` | yes |
 | SLVT share | <= 28% of cells | 16.0% | pass 3 `check_targets` | yes |
-| insertion delay, skew | <= 350 ps, <= 80 ps | core_clk 449.7 ps at most, skew 155.3 ps (extracted); 349.0 and 67.3 ps at placement parasitics; apb_clk 287.4 and 4.0 ps | pass 3 `check_clock` | no |
+| insertion delay, skew | <= 350 ps, <= 80 ps | core_clk 449.7 ps at most, skew 155.3 ps (pass 3, extracted); 347.2 ps and 49.2 ps (pass 4, extracted); apb_clk 258.8 and 3.8 ps (pass 4) | pass 3, pass 4 `check_clock` | pass 4 only |
 | hold buffers | < 10% of cell area | 7,597 buffers, 4.1% | pass 3 `check_targets` | yes |
-| static IR drop | <= 3% per rail at 1.5 mW a macro | VDD 3.25% (22.8 mV) | pass 3 | no |
-| slew, capacitance | the kit's limits | 2,185 slew and 10 capacitance misses at SS | pass 3 | no |
-| DRC, LVS | clean | 6,366 deck markers on 62 windows, 902 shorts | pass 3 | no |
+| static IR drop | <= 3% per rail at 1.5 mW a macro | VDD 3.25% (22.8 mV) in pass 3; VDD 2.08%, VSS 2.27% in pass 4 | pass 3, pass 4 | pass 4 only |
+| slew, capacitance | the kit's limits | 2,185 slew and 10 capacitance misses at SS (pass 3); 2,411 and 8 (pass 4) | pass 3, pass 4 | no |
+| DRC, LVS | clean | 6,366 deck markers on 62 windows, 902 shorts (pass 3); 479 markers on 60 windows, 313 shorts (pass 4) | pass 3, pass 4 | no |
 | global route overflow | 0 before detailed routing | 757 (pass 3), 143 (pass 4) | pass 3, pass 4 | no |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | pass 3 | yes |
 | coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | pass 3 | yes |
