@@ -129,4 +129,8 @@ Global routing needs 17% less wire, and the demand falls on every layer
 (M4 from 66.6% to 60.3%, M6 from 61.8% to 50.7% of their resources). The
 placement misses setup by 72 ps more, with a total of -10.6 ns against
 -3.7 ns, which is left to the repair after the clock tree. The removal is
-taken into the flow.
+taken into the flow. The picture below shows this placement as pass 4
+built it (``route.rst`` section 8).
+
+.. image:: place.png
+   :width: 100%

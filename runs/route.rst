@@ -323,6 +323,15 @@ slew misses at SS, pins              2,037           2,185
 grid                                 fail (50 pins)  pass
 ===================================  ==============  ==============
 
+The pictures below show the final database of pass 3 and the density
+of its global route guides.
+
+.. image:: pass3_final.png
+   :width: 100%
+
+.. image:: pass3_congestion.png
+   :width: 100%
+
 The next pass carries the three changes made after this one: the pin and
 group order and the removal of the synthesis buffers
 (``congestion.rst`` sections 4 and 5), and the power grid fix.
