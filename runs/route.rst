@@ -394,7 +394,10 @@ that the router shorted to both supplies, not through the grid. The grid
 markers left are V8 spacing and M8 length on the strap that the core's
 north edge cuts back at y = 80.4 um, and V6 spacing near the drain group
 at x = 220 um; the first needs the straps kept clear of the core edge.
-Setup still misses on the store queue search (``ld_boundary`` to
+The block's target check on the final database gives a core of 319.68 x
+79.92 um (4.000:1), 49.9% utilization at the floorplan and 62.0% routed,
+10.4% SLVT cells and hold buffers at 3.8% of the cell area. Setup still
+misses on the store queue search (``ld_boundary`` to
 ``u_sq.youngest_q``), and the last hold miss is a scan input. With the
 route short of detours the clock tree keeps its targets:
 ``tests/check_clock.tcl`` on sign-off's slow-corner parasitics gives

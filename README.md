@@ -147,12 +147,12 @@ macros' typical-only timing view are estimates.
 | drains per cycle | >= 1 | 1.000 | pass 3, bench `test=workload` | yes |
 | forward latency | <= 6 cycles | 6 in every run | pass 3, bench | yes |
 | cells | about 51,000 planned, 102,000 ceiling | 86,545 synthesized, 99,661 standard cells placed and routed | pass 3 | over plan, under ceiling |
-| outline | 4:1, long edges north and south | core 329.4 x 82.35 um, die 333.72 x 83.43 um, 4.000:1 | pass 3 `check_targets` | yes |
-| starting utilization | 50% | 49.7% at floorplan, 56.5% routed | pass 3 `check_targets` | yes |
+| outline | 4:1, long edges north and south | core 329.4 x 82.35 um, die 333.72 x 83.43 um, 4.000:1 (pass 3); core 319.68 x 79.92 um, die 324.0 x 81.0 um, 4.000:1 (pass 4) | pass 3, pass 4 `check_targets` | yes |
+| starting utilization | 50% | 49.7% at floorplan, 56.5% routed (pass 3); 49.9% and 62.0% (pass 4) | pass 3, pass 4 `check_targets` | yes |
 | signal and power layers | M1 to M7 signals, M8 and M9 power | signals only on M2 to M7, straps on M8 and M9, supply pins on M9 | `check-floorplan` | yes |
-| SLVT share | <= 28% of cells | 16.0% | pass 3 `check_targets` | yes |
+| SLVT share | <= 28% of cells | 16.0% (pass 3), 10.4% (pass 4) | pass 3, pass 4 `check_targets` | yes |
 | insertion delay, skew | <= 350 ps, <= 80 ps | core_clk 449.7 ps at most, skew 155.3 ps (pass 3, extracted); 347.2 ps and 49.2 ps (pass 4, extracted); apb_clk 258.8 and 3.8 ps (pass 4) | pass 3, pass 4 `check_clock` | pass 4 only |
-| hold buffers | < 10% of cell area | 7,597 buffers, 4.1% | pass 3 `check_targets` | yes |
+| hold buffers | < 10% of cell area | 7,597 buffers, 4.1% (pass 3); 7,427 buffers, 3.8% (pass 4) | pass 3, pass 4 `check_targets` | yes |
 | static IR drop | <= 3% per rail at 1.5 mW a macro | VDD 3.25% (22.8 mV) in pass 3; VDD 2.08%, VSS 2.27% in pass 4 | pass 3, pass 4 | pass 4 only |
 | slew, capacitance | the kit's limits | 2,185 slew and 10 capacitance misses at SS (pass 3); 2,411 and 8 (pass 4) | pass 3, pass 4 | no |
 | DRC, LVS | clean | 6,366 deck markers on 62 windows, 902 shorts (pass 3); 479 markers on 60 windows, 313 shorts (pass 4) | pass 3, pass 4 | no |
