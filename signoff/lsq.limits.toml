@@ -100,3 +100,16 @@ min = 1.0
 [[goal]]
 figure = "bench_max_forward_latency_cycles"
 max = 6
+
+# Outline at the specification's 50% starting utilization, fixed at RTL freeze
+# (die 324.0 x 81.0 um with the frozen RTL's synthesis), within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 25700.0
+max = 26800.0
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 3.96
+max = 4.04
