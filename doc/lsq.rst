@@ -19,8 +19,11 @@ drains committed stores to the L1 store buffer. Each core has one instance.
 It is a hard block, a 4:1 strip between the execution cluster to the north
 and the L1 data cache to the south.
 
-The block is built on ASAP7 at 850 MHz (1.176 ns) as one flat level of
-about 51,000 cells with 16 ``fakeregfile_32x46`` macros for store data. Its
+The block is built on ASAP7 at 850 MHz (1.176 ns) as one flat level with
+16 ``fakeregfile_32x46`` macros for store data. Its size is that of the
+trial synthesis at 32 load queue entries (section 5): about 86,500 cells
+synthesized and about 100,000 placed and routed with the clock tree and
+hold buffers, against about 51,000 in the first plan. Its
 widest paths (the store queue search, the credit loop and the write
 broadcast to the macro row) run along the whole strip and would cross any
 cut, so the block is not partitioned. Ports, fields, transfer rules and
@@ -208,20 +211,21 @@ Cycle  Load port                 Store address port        Store data port      
        ID and boundary written   entries that hold a       at *a* dropped, write  picked stores wait,
        at the end, compare with  search result, with       registers at the end   entry found by ID
        the 32 SQ entries, the    loads in cycle 2 and                             compare
-       youngest older store as   with loads in cycle 1,
-       a one-hot vector and the  address, ID, mask and
+       older overlapping stores  with loads in cycle 1,
+       (the candidates) and the  address, ID, mask and
        covered bytes registered  valid written and the
        at the end                age order registered at
                                  the end
-2      fields of the youngest    age order in force,       8 macros, the          macro and live-value
-       older store by its        matches with loads in     live-value table and   table read at the end
-       one-hot select, coverage  flight qualified by       data-valid written at
-       and data-valid checks,    their own search          the end
-       forwarded bytes and       results, oldest
-       replay, address, source   offender ranked with a
-       and forwarded bytes       waiting flush into the
-       written to the entry and  flush register at the
-       its age matrix row at     end
+2      youngest candidate by     age order in force,       8 macros, the          macro and live-value
+       the age order, its        matches with loads in     live-value table and   table read at the end
+       fields by one-hot         flight qualified by       data-valid written at
+       select, coverage and      their own search          the end
+       data-valid checks,        results, oldest
+       forwarded bytes and       offender ranked with a
+       replay, address, source   waiting flush into the
+       and forwarded bytes       flush register at the
+       written to the entry and  end
+       its age matrix row at
        the end
 3      macro and live-value      flush presented           entry readable by      read data, live-value
        table read at the end                               loads accepted at      select, correct,
@@ -248,6 +252,13 @@ searchable until its drain transfer at edge *t* and is bound again at
 *t* + 1 at the earliest. A load that selected it therefore reads its fields
 in cycle 2 before they change, and its next write lands after that load's
 macro read.
+
+The youngest candidate is picked in cycle 2, from the candidates
+registered at the end of cycle 1 and the age order in force in cycle 2.
+Between two entries that were both valid in cycle 1 this is the order of
+cycle 1, since only free entries are bound at that edge. Compare, age and
+youngest select in one cycle missed setup by 201 ps on the routed layout,
+so the search was cut there (section 12).
 
 The free entries of the load queue are kept in a register of their own
 next to the bind logic. Their count for cycle 1 of a load is formed in the
@@ -292,8 +303,12 @@ planned at 48 and may lie between 32 and 64, while the load window stays at
 128 IDs. The trial synthesis fixes it from the cell count. At 48 entries
 the block synthesized to 107,529 cells, and each entry costs about 1,500
 cells, so no depth in the range comes near the planned 51,000 cells.
-``LQ_ENTRIES`` is set to 32, the nearest, which gives 85,840 cells at
-synthesis (the trial synthesis record in runs/).
+``LQ_ENTRIES`` is set to 32, the nearest (the trial synthesis record in
+runs/). At 32 entries the block synthesizes to about 86,500 cells, and
+about 100,000 are placed and routed once the clock tree, the port and
+repair buffers and the hold buffers are in. These figures replace the
+planned 51,000 cells as the basis of the outline and of every later size
+figure. The specification's ceiling of 102,000 cells stays.
 
 Each entry adds about 80 scan flops (29 um2) and its two store address
 comparators. Across the range of 32 to 64 the flops alone move by about
@@ -666,13 +681,26 @@ estimates after layout too.
 12 RTL freeze
 =============
 
-The RTL is frozen at commit ``42fd749``. The first full layout passes
-called for no change to it: the clock tree database met setup within
-15 ps and hold at both corners after repair, its netlist passed
+The RTL was first frozen at commit ``42fd749``. The first full layout
+passes called for no change to it: the clock tree database met setup
+within 15 ps and hold at both corners after repair, its netlist passed
 equivalence with the synthesized netlist and with the RTL, the structure
 and crossing checks, and all twelve bench runs in gate-level simulation.
-A later change to ``rtl/`` needs a reason from a report, a review finding
-or a failing test. It is then made as an ECO: the frozen RTL and scripts
-stay as they are, so that ``make`` rebuilds the frozen database, and the
-change is a patch under ``eco/`` that ``make`` applies to a copy.
 
+The routed layouts then missed setup on the store queue search, by 319 ps
+in pass 3 and 201 ps over 699 endpoints in pass 4, all from the load port
+registers through the address compare, the age compare and the youngest
+select into one register (the run records of routing, sections 7 and 8,
+and of the store queue search). The search was therefore cut in two: the
+candidates are registered at the end of cycle 1 and the youngest one is
+picked in cycle 2 (section 4.1). Ports, latencies and the behaviour at the
+ports are unchanged, and the bench, the coverage and the mutation checks
+were run again on the new RTL. Since no released database rests on the
+first freeze, the change is made to ``rtl/`` itself and the RTL is frozen
+again with it.
+
+A later change to ``rtl/`` needs a reason from a report, a review finding
+or a failing test. Once a release rests on the RTL, it is made as an ECO:
+the frozen RTL and scripts stay as they are, so that ``make`` rebuilds the
+frozen database, and the change is a patch under ``eco/`` that ``make``
+applies to a copy.

@@ -243,7 +243,6 @@ module lsq_sq
   // ==========================================================================
 
   logic [LOAD_PORTS-1:0][SQ_ENTRIES-1:0] candidate;
-  logic [LOAD_PORTS-1:0][SQ_ENTRIES-1:0] youngest;
   logic [LOAD_PORTS-1:0][MASK_W-1:0]     covered;
 
   // The search runs whether or not a load was accepted, and only the found
@@ -261,25 +260,11 @@ module lsq_sq
     end
   end
 
-  // No younger candidate exists
-  always_comb begin
-    for (int p = 0; p < LOAD_PORTS; p++) begin
-      for (int e = 0; e < SQ_ENTRIES; e++) begin
-        logic beaten;
-        beaten = 1'b0;
-        for (int f = 0; f < SQ_ENTRIES; f++) begin
-          beaten = beaten | (candidate[p][f] & entry_older[e][f]);
-        end
-        youngest[p][e] = candidate[p][e] & !beaten;
-      end
-    end
-  end
-
-  // The youngest candidate is registered as a one-hot vector, and its fields
-  // are read in cycle 2. Its entry cannot bind again before then, and its
-  // data-valid bit in cycle 2 includes the write of the cycle 1 edge.
+  // The candidates are registered and the youngest one is picked in cycle
+  // 2. The order between two entries that were valid in cycle 1 cannot
+  // change at the edge, since only free entries are offered for binding.
   logic [LOAD_PORTS-1:0]                 accepted_q;
-  logic [LOAD_PORTS-1:0][SQ_ENTRIES-1:0] youngest_q;
+  logic [LOAD_PORTS-1:0][SQ_ENTRIES-1:0] candidate_q;
   logic [LOAD_PORTS-1:0][MASK_W-1:0]     covered_q;
   logic [LOAD_PORTS-1:0][MASK_W-1:0]     load_mask_q;
 
@@ -292,9 +277,29 @@ module lsq_sq
   end
 
   always_ff @(posedge clk_i) begin
-    youngest_q  <= youngest;
+    candidate_q <= candidate;
     covered_q   <= covered;
     load_mask_q <= ld_mask_i;
+  end
+
+  // ==========================================================================
+  // Youngest older store, cycle 2
+  // ==========================================================================
+
+  logic [LOAD_PORTS-1:0][SQ_ENTRIES-1:0] youngest;
+
+  // No younger candidate exists
+  always_comb begin
+    for (int p = 0; p < LOAD_PORTS; p++) begin
+      for (int e = 0; e < SQ_ENTRIES; e++) begin
+        logic beaten;
+        beaten = 1'b0;
+        for (int f = 0; f < SQ_ENTRIES; f++) begin
+          beaten = beaten | (candidate_q[p][f] & entry_older[e][f]);
+        end
+        youngest[p][e] = candidate_q[p][e] & !beaten;
+      end
+    end
   end
 
   // ==========================================================================
@@ -314,12 +319,12 @@ module lsq_sq
       for (int e = 0; e < SQ_ENTRIES; e++) begin
         logic blocks;
         blocks         = (|(load_mask_q[p] & covered_q[p] & ~mask_q[e])) | !data_valid_q[e];
-        y_index_o[p]   = y_index_o[p] | ({SQ_INDEX_W{youngest_q[p][e]}} & SQ_INDEX_W'(e));
-        y_mask_o[p]    = y_mask_o[p] | ({MASK_W{youngest_q[p][e]}} & mask_q[e]);
-        y_id_o[p]      = y_id_o[p] | ({ID_W{youngest_q[p][e]}} & id_q[e]);
-        y_blocked_o[p] = y_blocked_o[p] | (youngest_q[p][e] & blocks);
+        y_index_o[p]   = y_index_o[p] | ({SQ_INDEX_W{youngest[p][e]}} & SQ_INDEX_W'(e));
+        y_mask_o[p]    = y_mask_o[p] | ({MASK_W{youngest[p][e]}} & mask_q[e]);
+        y_id_o[p]      = y_id_o[p] | ({ID_W{youngest[p][e]}} & id_q[e]);
+        y_blocked_o[p] = y_blocked_o[p] | (youngest[p][e] & blocks);
       end
-      y_found_o[p]   = accepted_q[p] & (|youngest_q[p]);
+      y_found_o[p]   = accepted_q[p] & (|candidate_q[p]);
       y_blocked_o[p] = accepted_q[p] & y_blocked_o[p];
     end
   end
