@@ -40,8 +40,14 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 3 -cut_pitch 0.078
 # its stacks, so that is done below.
 define_pdn_grid -name mesh -voltage_domains Core -starts_with GROUND
 lassign $strap(M8) width pitch offset
+
+# A strap that the core's north edge would cut back leaves V8 and M8
+# stubs under the deck's spacing and length, so the pairs stop a row short
+# of the edge
+set core_height [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] dy]]
+set strap_pairs [expr {int(floor(($core_height - $row_height - $width - $offset - $pitch / 2) / $pitch)) + 1}]
 add_pdn_stripe -grid mesh -layer M8 -width $width -pitch $pitch -offset $offset \
-    -spacing [expr {$pitch / 2 - $width}]
+    -spacing [expr {$pitch / 2 - $width}] -number_of_straps $strap_pairs
 
 # Under an M9 strap of its net the strap holds the V8 cuts of the rail
 # stack on its centre line. Its own cuts to M9 stand in two rows 0.2 um
@@ -106,8 +112,8 @@ foreach placement $placed { odb::dbSBox_create {*}$placement }
 # M8 strap check
 # ----------------------------------------------------------------------------
 # No rail of the other net may come within the M8 spacing of a strap, or its
-# stack's V8 pad would touch the strap. A strap at the core edge is cut
-# back to the core and only gets further from those rails.
+# stack's V8 pad would touch the strap. No strap may be cut back by the
+# core's edge.
 set tech [ord::get_db_tech]
 set clearance [expr {[[$tech findLayer M8] getSpacing] + [[$tech findLayer V8] getWidth] / 2}]
 foreach net {VDD VSS} {
@@ -128,9 +134,14 @@ foreach net {VDD VSS} {
 }
 
 set misplaced {}
+set strap_width [expr {round([lindex $strap(M8) 0] * $dbu)}]
 foreach {net other} {VDD VSS VSS VDD} {
     foreach strap_box [lsort -unique $straps($net)] {
         lassign $strap_box bottom top
+        if {$top - $bottom != $strap_width} {
+            lappend misplaced "$net at y [expr {double($bottom) / $dbu}] um cut back to [expr {double($top - $bottom) / $dbu}] um"
+            continue
+        }
         foreach rail [lsort -unique $rails($other)] {
             if {$rail > $bottom - $clearance && $rail < $top + $clearance} {
                 lappend misplaced "$net at y [expr {double($bottom) / $dbu}] to [expr {double($top) / $dbu}] um"
@@ -140,7 +151,7 @@ foreach {net other} {VDD VSS VSS VDD} {
     }
 }
 if {[llength $misplaced]} {
-    error "[llength $misplaced] M8 straps reach the rail stacks of the other net: [lrange $misplaced 0 2]"
+    error "[llength $misplaced] M8 straps cut back or reaching the rail stacks of the other net: [lrange $misplaced 0 2]"
 }
 
 write_stage pdn
