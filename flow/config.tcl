@@ -12,7 +12,8 @@ set design           lsq
 set flow_root        [file normalize [file join [file dirname [info script]] ..]]
 set flow_dir         [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "$flow_root/build/flow"}]
 set core_period_ps   1176
-set threads          8
+# THREADS from the environment pins another count for a trial
+set threads          [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -151,14 +152,7 @@ set setup_passes     300
 set hold_margin      15
 
 # ----------------------------------------------------------------------------
-# Routing
+# Fill
 # ----------------------------------------------------------------------------
-# M2 and M3 keep tracks for pin access. M6 is the only layer that crosses
-# the macro row horizontally, so it keeps few.
-set route_adjustments {M2 0.30 M3 0.25 M4 0.10 M5 0.10 M6 0.05 M7 0.05}
-# Iterations 0 to route_iterations run. Each of the first two took about 25
-# minutes on 8 threads with the global route still overflowing, so the count
-# bounds the stage's time until the row band is relieved.
-set route_iterations  3
 # Each threshold voltage needs fill of its own implant
 set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

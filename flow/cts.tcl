@@ -366,6 +366,7 @@ foreach inst [$block getInsts] {
 }
 
 set macro_pins {}
+set macro_buffers {}
 foreach iterm $macro_clock_pins { dict lappend macro_pins [$iterm getInst] $iterm }
 dict for {macro pins} $macro_pins {
     lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
@@ -382,6 +383,7 @@ dict for {macro pins} $macro_pins {
     set name clock_macro_[llength [$block getInsts]]
     set net [clock_buffer $name $tap_buffer [um $pin_x] [um $pin_y] $best]
     foreach iterm $pins { $iterm connect $net }
+    lappend macro_buffers [$block findInst $name]
 }
 
 # ----------------------------------------------------------------------------
@@ -489,6 +491,43 @@ foreach {level groups} [list branch $branches leaf $leaves] {
         if {$added == 0} break
         estimate_parasitics -placement
     }
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock arrival
+# ----------------------------------------------------------------------------
+# A macro's two clock pins load its buffer with 50 fF, so a macro clocked
+# from a leaf's parent came 25 ps after the latest flops. A macro whose pins
+# arrive after the balance target moves its buffer one level up its branch,
+# towards the trunk end, until it is on time.
+proc macro_arrival {buffer} {
+    set arrival 0.0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+    }
+    return $arrival
+}
+
+for {set round 0} {$round < 4} {incr round} {
+    set moved 0
+    foreach buffer $macro_buffers {
+        if {[macro_arrival $buffer] <= $target} continue
+        set input  [$buffer findITerm A]
+        set driver [[[$input getNet] getFirstOutput] getInst]
+        if {[string match clock_trunk_* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set upper [[$driver findITerm A] getNet]
+        $input disconnect
+        $input connect $upper
+        incr moved
+    }
+    log_step "macro clock round $round, $moved moved up"
+    if {$moved == 0} break
+    estimate_parasitics -placement
+}
+foreach buffer $macro_buffers {
+    puts [format "cts: macro buffer %-24s %6.1f ps" [$buffer getName] [macro_arrival $buffer]]
 }
 
 # ----------------------------------------------------------------------------

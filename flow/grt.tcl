@@ -15,6 +15,9 @@ file mkdir $reports
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
+# M2 and M3 keep tracks for pin access. M6 is the only layer that crosses
+# the macro row horizontally, so it keeps few.
+set route_adjustments {M2 0.30 M3 0.25 M4 0.10 M5 0.10 M6 0.05 M7 0.05}
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

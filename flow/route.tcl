@@ -16,7 +16,8 @@ file mkdir $reports
 # keeps no guides
 read_guides $flow_dir/grt.guide
 
-# The layers are those of set_routing_layers, M2 to M7
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+# The layers are those of set_routing_layers, M2 to M7. The router runs
+# until it converges.
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
 write_stage route
