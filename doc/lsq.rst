@@ -217,8 +217,8 @@ Cycle  Load port                 Store address port        Store data port      
        at the end                age order registered at
                                  the end
 2      youngest candidate by     age order in force,       8 macros, the          macro and live-value
-       the age order, its        matches with loads in     live-value table and   table read at the end
-       fields by one-hot         flight qualified by       data-valid written at
+       the registered order,     matches with loads in     live-value table and   table read at the end
+       its fields by one-hot     flight qualified by       data-valid written at
        select, coverage and      their own search          the end
        data-valid checks,        results, oldest
        forwarded bytes and       offender ranked with a
@@ -253,12 +253,14 @@ searchable until its drain transfer at edge *t* and is bound again at
 in cycle 2 before they change, and its next write lands after that load's
 macro read.
 
-The youngest candidate is picked in cycle 2, from the candidates
-registered at the end of cycle 1 and the age order in force in cycle 2.
-Between two entries that were both valid in cycle 1 this is the order of
-cycle 1, since only free entries are bound at that edge. Compare, age and
-youngest select in one cycle missed setup by 201 ps on the routed layout,
-so the search was cut there (section 12).
+The youngest candidate is picked in cycle 2, from the candidates and the
+store queue's age order as both stood in cycle 1, each registered at its
+end. The order register is read directly, not the order in force in cycle
+2, which would bring the fanout of the stores bound at that edge into a
+path that ends in the load queue's flush select. Between two entries valid
+in cycle 1 the two orders are the same, since only free entries are bound.
+Compare, age and youngest select in one cycle missed setup by 201 ps on
+the routed layout, so the search was cut there (section 12).
 
 The free entries of the load queue are kept in a register of their own
 next to the bind logic. Their count for cycle 1 of a load is formed in the

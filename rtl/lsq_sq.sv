@@ -77,26 +77,6 @@ module lsq_sq
   assign valid_o = valid_q;
 
   // ==========================================================================
-  // Age between entries
-  // ==========================================================================
-
-  logic [SQ_ENTRIES-1:0][SQ_ENTRIES-1:0] entry_older;
-
-  always_comb begin
-    for (int i = 0; i < SQ_ENTRIES; i++) begin
-      for (int j = 0; j < SQ_ENTRIES; j++) begin
-        if (i < j) begin
-          entry_older[i][j] = order[pair_index(SQ_ENTRIES, i, j)];
-        end else if (i > j) begin
-          entry_older[i][j] = !order[pair_index(SQ_ENTRIES, j, i)];
-        end else begin
-          entry_older[i][j] = 1'b0;
-        end
-      end
-    end
-  end
-
-  // ==========================================================================
   // Entry updates
   // ==========================================================================
 
@@ -286,7 +266,25 @@ module lsq_sq
   // Youngest older store, cycle 2
   // ==========================================================================
 
+  logic [SQ_ENTRIES-1:0][SQ_ENTRIES-1:0] searched_older;
   logic [LOAD_PORTS-1:0][SQ_ENTRIES-1:0] youngest;
+
+  // The candidates are ranked by the registered order of cycle 1. Their own
+  // pairs read the same in cycle 2, and the register keeps the bind ports'
+  // fanout off this path, which feeds the flush select in the load queue.
+  always_comb begin
+    for (int i = 0; i < SQ_ENTRIES; i++) begin
+      for (int j = 0; j < SQ_ENTRIES; j++) begin
+        if (i < j) begin
+          searched_older[i][j] = order_q[pair_index(SQ_ENTRIES, i, j)];
+        end else if (i > j) begin
+          searched_older[i][j] = !order_q[pair_index(SQ_ENTRIES, j, i)];
+        end else begin
+          searched_older[i][j] = 1'b0;
+        end
+      end
+    end
+  end
 
   // No younger candidate exists
   always_comb begin
@@ -295,7 +293,7 @@ module lsq_sq
         logic beaten;
         beaten = 1'b0;
         for (int f = 0; f < SQ_ENTRIES; f++) begin
-          beaten = beaten | (candidate_q[p][f] & entry_older[e][f]);
+          beaten = beaten | (candidate_q[p][f] & searched_older[e][f]);
         end
         youngest[p][e] = candidate_q[p][e] & !beaten;
       end
