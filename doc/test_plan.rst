@@ -141,11 +141,12 @@ Run                        Stimulus                                         Case
                            store's address and data late
 ``test=drain``             drain held 20 cycles while a younger load        R10, S2, A1, bind and
                            forwards from it, the older of two covering      free of one entry, drain
-                           stores drained zero to two cycles after the      and forward of one entry
-                           load behind 0, 7 or 14 held stores, and drain,
-                           free and rebind while a load that selected the
+                           stores drained zero to two cycles after the      and forward of one entry,
+                           load behind 0, 7 or 14 held stores, drain,       age of SQ entries bound
+                           free and rebind while a load that selected the   again
                            entry is in flight, with the entry moved by
-                           held stores
+                           held stores, and two rebind walks of 66 stores
+                           through 30 SQ entries
 ``test=flush``             violations on both store ports in one cycle,     S4, S5 and their
                            older and younger violations while a flush       counterexamples, two
                            waits, operations and a dispatch group in the    violations in one cycle,
@@ -179,6 +180,27 @@ a clock tree case and has no testbench run. A2 is covered by the random
 runs and by the flush rounds, whose loads bind out of ID order. The macro
 model stops a run when a word is written and read on one edge, which is
 the check of the race run's late store data and of R10.
+
+In each rebind walk of the drain run, 66 stores write every byte of one
+doubleword, and a load of the whole doubleword follows each store in
+program order. The first 30 stores fill the SQ from one ``sta`` port. From
+then on each store is presented only after the oldest one has drained, so
+30 entries stay in use, and drains are otherwise held. The load behind a
+store is presented once that store's data has been accepted and must
+forward all eight bytes from it, because that store is the youngest of the
+stores the load finds. Each load thus ranks the entry of the newest store
+against every other entry in use. After the fill, the first walk presents
+two stores on ``sta1``, then 32 on ``sta0`` and the last two on ``sta1``,
+and the second walk is the same with the ports exchanged. The interface
+specification gives the entry choice only for the last free entry (section
+6), where ``sta0`` is offered the lowest free entry and ``sta1`` the
+highest. With that choice in every cycle, the first walk binds entries 31
+down to 2, then 31, 30, 0, 1, 27 down to 2, 28, 29, 0, 1, 31 and 30. In
+each walk the newest store then meets every ordered pair of entries. This
+includes a lower entry that is drained and bound again by a younger store
+while a higher entry keeps an older store to the same bytes, and the
+reverse. The results are checked the same way if the design picks other
+entries, and only this coverage is lost.
 
 In each flush round the load *k* places younger than the oldest is meant
 for entry *e*\ :sub:`k`, and the store that finds it writes byte (*e*\ :sub:`k`

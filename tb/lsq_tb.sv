@@ -2237,6 +2237,72 @@ module lsq_tb;
   // Run drain: stalled drain, free and rebind
   // ==========================================================================
 
+  // Stores to one doubleword keep 30 SQ entries in use. The load behind
+  // each store must forward all of it, so it ranks the newest store's entry
+  // against every other entry in use. After the fill from fill_port, each
+  // store waits for the oldest to drain, and the stores come on fill_port
+  // twice, on the other port 32 times and on fill_port twice more. With
+  // sta0 binding the lowest free entry and sta1 the highest, the newest
+  // store meets every ordered pair of entries.
+  localparam int WALK_FILL = SQ_ENTRIES - 2;
+  localparam int WALK_STORES = WALK_FILL + 36;
+
+  task automatic sq_rebind_walk(input int fill_port);
+    int          st [WALK_STORES];
+    int          ld [WALK_STORES];
+    int          first;
+    int          t;
+    int          d0;
+    logic [43:0] addr;
+
+    quiesce(1000);
+    addr = fresh_addr();
+    first = nops;
+    for (int k = 0; k < WALK_STORES; k++) begin
+      int port;
+      port = (k >= WALK_FILL + 2 && k < WALK_STORES - 2) ? 1 - fill_port : fill_port;
+      st[k] = add_store(addr, 8'hFF, {rnd(), rnd()}, port);
+      ops[st[k]].hold = 1;
+      ops[st[k]].data_delay = 0;
+      ld[k] = add_load(addr, 8'hFF, k % 3);
+      ops[ld[k]].hold = 1;
+    end
+    wait_ids(first, nops - 1, 200);
+    k_force_drn_ready = 0;
+
+    for (int k = 0; k < WALK_STORES; k++) begin
+      // Free the oldest entry
+      if (k >= WALK_FILL) begin
+        if (k == WALK_FILL && model_sq_used != WALK_FILL)
+          scenario_fail($sformatf("rebind walk: %0d SQ entries in use after the fill", model_sq_used));
+        for (t = 0; t < 40 && !drn_valid; t++)
+          step(1);
+        d0 = drains_seen;
+        k_drn_open_at = cyc;
+        step(1);
+        k_drn_open_at = -1;
+        if (drains_seen != d0 + 1)
+          scenario_fail($sformatf("rebind walk: store %0d not drained", k - WALK_FILL));
+      end
+
+      // Newest store, then its load once the data is in
+      ops[st[k]].hold = 0;
+      for (t = 0; t < 40 && !ops[st[k]].data_acc; t++)
+        step(1);
+      ops[ld[k]].addr_at = cyc + 1;
+      ops[ld[k]].hold = 0;
+      for (t = 0; t < 40 && ops[ld[k]].results == 0; t++)
+        step(1);
+      if (ops[ld[k]].squashed || ops[ld[k]].replays != 0 || ops[ld[k]].result[71:64] != 8'hFF
+          || ops[ld[k]].result[63:0] != ops[st[k]].data)
+        scenario_fail($sformatf("rebind walk: load %0d returned %h, expected the data of store %h",
+                                k, ops[ld[k]].result, ops[st[k]].id));
+    end
+
+    k_force_drn_ready = -1;
+    wait_settled(first, nops - 1, 600);
+  endtask
+
   task automatic test_drain();
     int          s;
     int          l;
@@ -2354,6 +2420,10 @@ module lsq_tb;
       if (ops[l].squashed || ops[l].result[71:64] != 8'hFF)
         scenario_fail($sformatf("load in flight across the drain forwarded %h", ops[l].result[71:64]));
     end
+
+    // Age order between SQ entries across drain and rebind, from each port
+    sq_rebind_walk(1);
+    sq_rebind_walk(0);
     quiesce(1000);
   endtask
 
