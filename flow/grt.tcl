@@ -22,10 +22,17 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Each overflow iteration takes over a minute here, and 30 of them did not
-# clear the last few hundred overflows along the macro row. Five are run,
-# and what remains is left to the detailed router.
-global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
+# Overflow is allowed here only so that the reports are written. Any that
+# is left after the overflow iterations fails the stage below, since none
+# may be left to the detailed router.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
+
+set overflow 0
+set handle [open $reports/route_congestion.rpt]
+foreach line [split [read $handle] \n] {
+    if {[regexp {overflow:(\d+)} $line -> count]} { incr overflow $count }
+}
+close $handle
 
 # No timing repair runs here. One in incremental routing mode had not
 # finished repair_design after 20 minutes, so the last misses are left to
@@ -48,5 +55,8 @@ write_cell_summary $reports/global_route_cells.txt
 # find nothing
 check_antennas -report_file $reports/route_antennas.txt
 
+if {$overflow > 0} {
+    error "global route left $overflow overflows (reports/route_congestion.rpt)"
+}
 write_stage grt
 write_guides $flow_dir/grt.guide
