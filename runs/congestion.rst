@@ -134,3 +134,52 @@ built it (``route.rst`` section 8).
 
 .. image:: place.png
    :width: 100%
+
+6 Gaps beside the drain group
+=============================
+
+The flow of pass 4 was run again from synthesis to global route (same
+commit, same figures). Its 143 overflows lie in one place, 135 of them
+between x = 210 and 220 um and all below y = 20 um, horizontal, at the
+east edge of the drain group's last macro (214.4 to 220.5 um)::
+
+    violation type: Horizontal congestion
+        srcs: ... u_sdata.g_read\[0\].g_write\[0\].g_half\[0\].u_sram.write_data_i\[35\]
+              u_sdata.g_read\[3\].g_write\[0\].g_half\[1\].u_sram.read_data_o\[33\] ...
+        comment: capacity:8 usage:10 overflow:2
+        bbox = (219.4500, 11.9700) - (220.0200, 12.5400) on Layer -
+
+The nets there are the write data of the far groups and the drain
+group's read data. Global placement had put the write registers (172
+data bits of the two write ports), the write enables, the live-value
+table and the drain's read select in the gaps on either side of the drain
+group, inside the macro row band: the registers of the write ports at
+x = 145 to 160, 225 to 260 and 300 to 311 um, all at y = 0.9 to 11 um.
+The macro pins that these registers feed lie in the same band, which
+draws them there. The write broadcast therefore starts in the row and
+runs along it past the drain group, where the macros block M2 to M4 and
+only M6 crosses. The row band of the gaps held 1,715 um2 of cells in all.
+
+To compare fixes quickly, each globally placed netlist of the new RTL
+(``sq_search.rst``), before repair and legalization, was routed globally
+with two overflow iterations on the flow's layer adjustments. The table
+below gives the overflow of each.
+
+=============================================  ========  =============================
+Global placement                               Overflow  Where, x in um
+=============================================  ========  =============================
+as in pass 4, write taps after placement       309       180 to 240 (232), 40, 100 to 140
+write taps firm ahead of global placement      882       180 to 240 (822), 100 to 140
+row band of both gaps beside the drain group   28        180 to 200 (21), 100, 160, 260
+blocked during placement
+=============================================  ========  =============================
+
+With the taps in place during global placement, the write registers
+moved up to the top of the row band (y = 17 to 20 um), next to the taps
+of the drain group, and the overflow there tripled, so that was not
+taken. Placement blockages over the row band of the two gaps beside the
+drain group, from the core edge to the top of the macro halos, keep those
+cells above the row and cut the overflow of the short route by 91%. The
+blocked area is 2 x 41.3 x 17.9 um, 6% of the core, and the placement
+density stays at 0.55. The floorplan now holds these blockages, and the
+global route stage fails if any overflow is left after its iterations.

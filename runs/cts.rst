@@ -138,3 +138,34 @@ repair finishes in one pass (pass 2: 5,361 endpoints). The gate slew at
 the typical corner was not measured; 75 ps at the slow corner stands in
 for it.
 
+
+6 Macro clock arrival
+=====================
+
+The clock report of pass 4 (``pass4_clock_report.txt``, sign-off's
+extraction) put the largest insertion delay of the core clock at the
+macros, not at the flops: 346.2 to 347.2 ps at the four macros of the
+fwd2 group and up to 340.9 ps at fwd1, against 338.3 ps at the latest
+flop group. Each macro gets a buffer of its own beside its clock pins,
+driven from the parent of the nearest leaf buffer of the free flops. The
+two clock pins of a macro load that buffer with 50 fF (25 fF each in the
+macro's view). On the tree of the pass 4 flow (placement estimates,
+balance target 304.0 ps) the buffer's input saw 246 to 282 ps and its
+output pins 299 to 330 ps, so every macro of fwd0, fwd1 and fwd2 was
+clocked up to 26 ps after the target that the flops are balanced to.
+
+After the balance step the tree now moves each macro buffer whose pins
+arrive after the balance target one level up its branch, towards the
+trunk end, and repeats until none is late (four rounds at most). On the
+same tree this took three rounds and moved 18 buffer inputs::
+
+    cts: macro clock round 0, 10 moved up        47 s
+    cts: macro clock round 1, 5 moved up        108 s
+    cts: macro clock round 2, 3 moved up        160 s
+    cts: macro clock round 3, 0 moved up        204 s
+
+The macros then arrive at 268.2 to 303.7 ps, against 298.7 to 329.9 ps
+before. The fwd2 group moved furthest, to 268 to 270 ps, so its write
+inputs lose up to 36 ps of setup against the flops that drive them, and
+its read data gains as much. The effect on the extracted insertion delay
+is measured on the next routed database.

@@ -69,3 +69,27 @@ its resistance from about 29 to 35 ohm by the platform's via values. The
 static drop of the new grid has not been computed yet; it needs the
 placed design. Pass 3 was started before the fix and still has the old
 grid.
+
+4 Strap at the north edge
+=========================
+
+On the final database of pass 4, sign-off's deck found 29 markers in the
+grid: V8 spacing and M8 length on a strap that the core's north edge cut
+back, and V6 spacing near the drain group at x = 220 um. The M8 pairs
+follow the strap offset and pitch up the core, and with a core 79.92 um
+tall the last VSS strap started 0.2 um below the core edge, so pdngen
+clipped it to 0.21 um and its vias to the M9 straps and the rail stacks
+stood closer than the deck allows.
+
+The number of strap pairs now follows the core height, so that the last
+strap ends at least a row below the edge, and the strap check of
+``flow/pdn.tcl`` also fails on a strap cut back by the core edge. On the
+floorplan of the pass 4 flow the old setting fails the check::
+
+    Error: pdn.tcl, 155 1 M8 straps cut back or reaching the rail stacks of
+    the other net: {VSS at y 80.26 um cut back to 0.209 um}
+
+and the new one gives 29 pairs, the last VDD strap at 78.91 to 79.31 um
+and the last VSS strap at 77.56 to 77.96 um, with no clipped strap. The V6
+markers near the drain group were not traced to their cause in this pass;
+they wait for sign-off's deck on the next final database.
