@@ -462,9 +462,12 @@ foreach name $branch_roots {
     set leaves [dict merge $leaves $groups]
 }
 
-# A group whose latest flop is past the ceiling gets a stronger driver
+# A group whose latest flop is past the ceiling gets a stronger driver, one
+# size a round. With three rounds the last one still resized 8 groups, and
+# after timing repair the latest flops (load queue entry IDs) stood 16 ps
+# past the ceiling at the placement estimate.
 set buffer_masters [lmap size {4 8 12f 16f} { set size BUFx${size}_ASAP7_75t_L }]
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
     set resized 0
     dict for {name pins} $leaves {
         set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
