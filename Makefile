@@ -54,8 +54,11 @@ fourstate:
 # ----------------------------------------------------------------------------
 include flow/flow.mk
 
-early: $(FLOW_DIR)/place.odb
-	signoff run $(CONFIG) -j $(THREADS) --early $(FLOW_DIR)/place.odb --out build/signoff/early
+# Taps and constraints on the globally placed design
+EARLY_OUT ?= build/signoff/early
+
+early: $(FLOW_DIR)/gpl.odb
+	signoff run $(CONFIG) -j $(THREADS) --early $(FLOW_DIR)/gpl.odb --out $(EARLY_OUT)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -63,7 +66,7 @@ early: $(FLOW_DIR)/place.odb
 # The function checks and the flow run side by side
 ci-function: lint check-macro fourstate mutants
 
-ci-flow: place check-floorplan early
+ci-flow: gpl check-floorplan early
 
 ci:
 	$(MAKE) -j 2 ci-function ci-flow

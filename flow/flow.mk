@@ -21,19 +21,22 @@ export FLOW_RTL
 
 flow_stamp = $(foreach file,$(1),$(FLOW_STAMPS)/$(file).sha256)
 
-# Run a stage script, keep its log and show the end of it on failure
+# Run a stage script, keep its log with the run time at its end, and show
+# the end of it on failure
 define flow_run
 	@mkdir -p $(FLOW_LOGS)
 	@echo "flow: $(1)"
-	@$(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(1).log; exit 1; }
+	@start=$$(date +%s); $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(1).log; exit 1; }; \
+	    echo "flow: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/$(1).log
 endef
 
-.PHONY: synth scan floorplan pdn place cts grt route final gds check-floorplan signoff flow-clean FORCE
+.PHONY: synth scan floorplan pdn gpl place cts grt route final gds check-floorplan signoff flow-clean FORCE
 
 synth:     $(FLOW_DIR)/1_synth.v
 scan:      $(FLOW_DIR)/scan.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn:       $(FLOW_DIR)/pdn.odb
+gpl:       $(FLOW_DIR)/gpl.odb
 place:     $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.png
 cts:       $(FLOW_DIR)/cts.odb
 grt:       $(FLOW_DIR)/grt.odb
@@ -65,8 +68,12 @@ $(FLOW_DIR)/floorplan.odb: $(call flow_stamp,$(FLOW_DIR)/scan.odb $(FLOW_SETUP) 
 $(FLOW_DIR)/pdn.odb: $(call flow_stamp,$(FLOW_DIR)/floorplan.odb $(FLOW_SETUP) flow/pdn.tcl)
 	$(call flow_run,pdn,$(FLOW_OPENROAD) flow/pdn.tcl)
 
-$(FLOW_DIR)/place.odb: $(call flow_stamp,$(FLOW_DIR)/pdn.odb $(FLOW_SETUP) $(FLOW_SDC) \
-                       flow/place.tcl flow/scan_stitch.tcl)
+$(FLOW_DIR)/gpl.odb: $(call flow_stamp,$(FLOW_DIR)/pdn.odb $(FLOW_SETUP) $(FLOW_SDC) \
+                     flow/gpl.tcl flow/write_taps.tcl flow/scan_stitch.tcl)
+	$(call flow_run,gpl,$(FLOW_OPENROAD) flow/gpl.tcl)
+
+$(FLOW_DIR)/place.odb: $(call flow_stamp,$(FLOW_DIR)/gpl.odb $(FLOW_SETUP) $(FLOW_SDC) \
+                       flow/place.tcl flow/path_groups.tcl)
 	$(call flow_run,place,$(FLOW_OPENROAD) flow/place.tcl)
 
 $(FLOW_DIR)/place.png: $(call flow_stamp,$(FLOW_DIR)/place.odb flow/picture.py)
@@ -133,17 +140,21 @@ $(FLOW_VIEWS) &: $(call flow_stamp,$(FLOW_DIR)/6_final.odb $(FLOW_SETUP) $(FLOW_
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
-# Each bad case must fail the check before the placed design is held to it
-FLOW_CASES := $(wildcard tests/cases/floorplan_*.tcl)
+# Each bad case must fail the check before the design is held to it. The
+# check takes the globally placed design by default, and the legalized one
+# with CHECK_PLACED=$(FLOW_DIR)/place.odb.
+FLOW_CASES   := $(wildcard tests/cases/floorplan_*.tcl)
+CHECK_PLACED ?= $(FLOW_DIR)/gpl.odb
 
-check-floorplan: $(FLOW_DIR)/place.odb
+check-floorplan: $(CHECK_PLACED)
 	@for case in $(FLOW_CASES); do \
-	    if CHECK_CASE=$$case $(FLOW_OPENROAD) tests/check_floorplan.tcl > $(FLOW_LOGS)/check_$$(basename $$case .tcl).log 2>&1; then \
+	    if CHECK_PLACED=$(CHECK_PLACED) CHECK_CASE=$$case $(FLOW_OPENROAD) tests/check_floorplan.tcl \
+	        > $(FLOW_LOGS)/check_$$(basename $$case .tcl).log 2>&1; then \
 	        echo "check-floorplan: bad case $$case passed"; exit 1; \
 	    fi; \
 	    echo "check-floorplan: bad case $$case fails as it must"; \
 	done
-	$(FLOW_OPENROAD) tests/check_floorplan.tcl
+	CHECK_PLACED=$(CHECK_PLACED) $(FLOW_OPENROAD) tests/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Sign-off

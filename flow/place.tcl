@@ -1,23 +1,23 @@
 # ============================================================================
 # place.tcl
-# Timing-driven placement, scan stitching and legalization
+# Port buffers, electrical repair and legalization
 # ============================================================================
 source [file join [file dirname [info script]] setup.tcl]
 
 read_lefs
-load_stage pdn
+load_stage gpl
 set_parasitics
 read_constraints
 set reports $flow_dir/reports
 file mkdir $reports
 
 # ----------------------------------------------------------------------------
-# Global placement
+# Port buffers
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density $place_density -skip_io
-
-source $flow_root/flow/write_taps.tcl
-source $flow_root/flow/scan_stitch.tcl
+# Sign-off's electrical check wants a buffer beside every switching port.
+# buffer_ports leaves out the clock inputs and the inputs that drive
+# nothing. The test pins carry no case analysis here, so they get one too.
+buffer_ports -inputs -outputs
 
 # ----------------------------------------------------------------------------
 # Electrical repair and legalization

@@ -43,7 +43,7 @@ check() {
         record "FAIL  $name"
         failures=$((failures + 1))
     fi
-    grep -E "^(PASS|FAIL|INFO) " "$targets/$name.log" | sed 's/^/      /' | tee -a "$summary"
+    grep -E "^(PASS|FAIL|INFO|FOURSTATE) " "$targets/$name.log" | sed 's/^/      /' | tee -a "$summary"
 }
 
 # ----------------------------------------------------------------------------

@@ -68,7 +68,7 @@ The records below give the cause and the fix behind each decision.
 ========================  ================================================
 Record                    Content
 ========================  ================================================
-``notes_flow.md``         constraints, synthesis, floorplan, power grid
+``notes_flow.rst``        constraints, synthesis, floorplan, power grid
 ``trial_synthesis.rst``   cell count at 48 entries, choice of 32
 ``rtl_timing.rst``        re-pipelining of the RTL, runs r1 to r9
 ``cts.rst``               trunk, gate taps, split clock gates, macro clocks
@@ -76,6 +76,9 @@ Record                    Content
                           the doubled M4 track grid
 ``equivalence.rst``       dead tie buffers on the scan outputs
 ``congestion.rst``        global route overflow, placement density, pin
-                          order, padding and synthesis buffer trials
-``power_grid.rst``        VDD to VSS short and via rules of the grid
+                          order, padding and synthesis buffer trials, the
+                          gaps beside the drain group
+``power_grid.rst``        VDD to VSS short and via rules of the grid,
+                          the strap at the north edge
+``sq_search.rst``         store queue search cut in two
 ========================  ================================================

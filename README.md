@@ -187,10 +187,10 @@ The project needs the tools below, as installed on the build machine.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, the macro model check, the four-state simulation, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: lint, the macro model check, the four-state simulation, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan and scan check and `signoff run --early` on the globally placed database |
 | `make bench` | the testbench through `signoff` |
 | `make model` | both Murphi models, with `model/run.sh --switches` for the counterexamples |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saved under `build/flow/` |
+| `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages, each saved under `build/flow/`; `gpl` is global placement with the write taps and scan stitching, `place` adds the port buffers, repair and legalization |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds`, `make views`, `make signoff` | the later stages, the hand-off views and the full sign-off run |
 
 `build/` is a scratch folder and may be a link to a cache folder. Each
