@@ -24,15 +24,15 @@ foreach {layer adjustment} $route_adjustments {
 
 # Overflow is allowed here only so that the reports are written. Any that
 # is left after the overflow iterations fails the stage below, since none
-# may be left to the detailed router.
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
-
-set overflow 0
-set handle [open $reports/route_congestion.rpt]
-foreach line [split [read $handle] \n] {
-    if {[regexp {overflow:(\d+)} $line -> count]} { incr overflow $count }
+# may be left to the detailed router. The count is read from the router's
+# own final table, because it writes no congestion report without overflow.
+tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $reports/route_congestion.rpt -verbose]
+set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log]
+if {![llength $totals]} {
+    error "global route: no congestion table found in the router's report"
 }
-close $handle
+set overflow [lindex $totals end]
 
 # No timing repair runs here. One in incremental routing mode had not
 # finished repair_design after 20 minutes, so the last misses are left to

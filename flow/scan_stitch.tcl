@@ -2,7 +2,7 @@
 # scan_stitch.tcl
 # Scan chains stitched by location after global placement
 # ============================================================================
-# Sourced by place.tcl once global placement has given every flop a place.
+# Sourced by gpl.tcl once global placement has given every flop a place.
 
 set block [ord::get_db_block]
 

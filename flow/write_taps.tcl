@@ -2,7 +2,7 @@
 # write_taps.tcl
 # One buffer above its group for each shared macro input
 # ============================================================================
-# Sourced by place.tcl after global placement. Each write port's data,
+# Sourced by gpl.tcl after global placement. Each write port's data,
 # address and enable reach one macro in every group, so their nets run the
 # length of the strip. Left alone they follow the macro row, where the
 # macros block M2 to M4 and only M6 runs across, and global routing

@@ -22,7 +22,11 @@ signoff`` (``route.rst`` section 7), and its timing on the routed
 database is sign-off's, with its own extraction. Pass 4 adds the pin
 order, the removal of the synthesis buffers and the power grid fix, and
 its final database went through sign-off's layout and timing checks only
-(``route.rst`` section 8). Slack is at the slow corner (SS) for
+(``route.rst`` section 8); run again from synthesis to global route
+for ``sq_search.rst``, it gave the same figures at each stage. Pass 5
+has the store queue search cut in two, the port buffers and the gaps
+beside the drain group kept free, and stops at global route
+(``route.rst`` section 9). Slack is at the slow corner (SS) for
 setup and at the fast corner (FF) for hold, with the parasitics of the
 stage: placement estimates up to the clock tree, global route estimates at
 global route. Area is that of the standard cells and macros, without taps
@@ -58,6 +62,9 @@ pass 4, place      placement       -166.2     -10.6      not run    not run   no
 pass 4, cts        clock tree      -11.0      -0.13      +13.2      not run   not run  15,844
 pass 4, grt        global route    -80.1      -2.0       +0.5       143       not run  15,844
 pass 4, route 4    GDS, sign-off   -201.0     -38.8      -2.2       143       6,057    15,844
+pass 5, place      placement       -228.9     -22.5      not run    not run   not run  14,998
+pass 5, cts        clock tree      -75.4      -1.9       +12.5      not run   not run  16,013
+pass 5, grt        global route    -122.8     -19.5      -13.4      0         not run  16,013
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records

@@ -410,3 +410,94 @@ final database of pass 4 and the density of its global route guides.
 
 .. image:: pass4_congestion.png
    :width: 100%
+
+9 Pass 5, to global route
+=========================
+
+Pass 5 runs the flow of this commit from synthesis to global route: the
+store queue search cut in two (``sq_search.rst``), the port buffers at
+placement, the gaps beside the drain group kept free
+(``congestion.rst`` section 6), the M8 straps clear of the north edge
+(``power_grid.rst`` section 4) and the macro clock move (``cts.rst``
+section 6). The core is 321.84 x 80.46 um (die 326.16 x 81.54 um, 26,595
+um2, 4.0:1), 50.5% utilized after global placement. Global routing now
+ends without overflow, after 10 of its 30 overflow iterations::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              576188        377637           65.54%             0 /  0 /  0
+    M4              754818        487375           64.57%             0 /  0 /  0
+    M6              634336        345793           54.51%             0 /  0 /  0
+    Total          4222428       2032022           48.12%             0 /  0 /  0
+
+The stage reads that total from the router's own table and fails on any
+overflow; on pass 4's report the same reading gives 143. Timing is worse
+than in pass 4 at every stage after placement:
+
+========================  ==================  ==================
+Figure                    Pass 4              Pass 5
+========================  ==================  ==================
+setup after placement     -166.2 ps           -228.9 ps
+setup after clock tree    -11.0 ps, -0.13 ns  -75.4 ps, -1.9 ns
+hold after clock tree     +13.2 ps FF         +12.5 ps FF
+setup at global route     -80.1 ps, -2.0 ns   -122.8 ps, -19.5 ns
+hold at global route      +0.5 ps FF          -13.4 ps FF, -7.9 SS
+overflow                  143                 0
+wire at global route      1,367,229 um        1,395,818 um
+instances                 98,369              101,517
+SLVT share                10.0%               9.2%
+========================  ==================  ==================
+
+The worst path groups at global route (global route estimates, slow
+corner) fall into four classes, each 70 to 120 ps short::
+
+    start                     end                                endpoints  slack ps
+    g_fwd[*].u_fwd.mask_i[*]  u_sq.covered_q[*]                  17         -122.8
+    u_sq.candidate_q[*]       u_lq.u_flush_gate.u_gate_copy1      1         -120.5
+    st_id[*]                  u_lq.settled_q[*]                   6         -115.9
+    ld_boundary[*]            u_sq.covered_q[*]                   7         -115.2
+    u_sq.candidate_q[*]       u_lq.flush_entry[*]                32          -85.2
+    ld_id[*]                  u_lq.g_entry[*].u_bind_gate.u_gate 27          -84.0
+    u_sq.candidate_q[*]       flush_payload_o[*]                 10          -81.6
+    ld_id[*]                  u_lq.g_entry[*].mask_reg[*]        94          -76.6
+    st_id[*]                  u_sq.g_entry[*].u_bind_gate.u_gate_copy10  5  -72.4
+
+The same report on the global route of the pass 4 flow (run again from
+synthesis) has a different order, with the drain's ready input first and
+the search well down the list::
+
+    start                     end                                endpoints  slack ps
+    drn_ready_i               drain_id[*]                         8          -80.1
+    drn_ready_i               u_drain.pending_q[*]                1          -70.1
+    flush_id[*]               u_lq.g_entry[*].u_bind_gate.u_gate_copy5  1   -40.4
+    ld0_valid_i               u_inputs.g_load[*].u_gate.u_gate_copy16   1   -39.7
+    u_sq.covered_q[*]         u_lq.flush_entry[*]                32          -30.0
+    ld_boundary[*]            u_sq.youngest_q[*]                  4          -16.7
+
+So the drain input paths closed in pass 5, while the load and store ID
+paths into the queues' bind and violation logic, absent from pass 4's
+list, now miss by 70 to 116 ps. Which of the pass's changes moved them
+(the cut, the port buffers, or the 6% of the core kept free beside the
+drain group, which packs the rest of the strip closer) was not separated
+in this pass.
+
+The cut moved the search's worst path out of cycle 1, but cycle 2 now
+carries the youngest select into the load queue's flush select through
+``y_blocked``, and cycle 1 still ends in the covered bytes, an OR of the
+masks of all 32 candidates after the compare. No detailed route was
+started, since setup is not nearly met at global route.
+The next changes come from these classes: the covered bytes formed in
+cycle 2 from the registered candidates, where they run beside the
+youngest select; the flush select of the load queue taking ``y_blocked``
+as its last input; and placement of the store and load ID registers
+nearer the queues' bind logic.
+
+The pictures below show the placement of pass 5, with the two gaps
+beside the drain group empty, and the density of its global route
+guides, whose peak has moved from the drain group's east edge to the
+middle of the strip above the south pins.
+
+.. image:: pass5_place.png
+   :width: 100%
+
+.. image:: pass5_congestion.png
+   :width: 100%

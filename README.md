@@ -19,26 +19,33 @@ Its wires still hold 6,057 of the router's violations.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (commit `42fd749`,
-`doc/lsq.rst` section 12). The full `make signoff` has run once, from a
-clean checkout of commit `0411ab8` (pass 3, `runs/route.rst` section 7):
-every stage from synthesis to GDS, the whole `signoff` run and the
-block's own checks. It ended `SIGNOFF FAIL` with 21 checks passed and
-routing, ir, drc, lvs, slack, clocks and electrical failed; each miss
+The design is **not signed off**. The full `make signoff` has run once,
+from a clean checkout of commit `0411ab8` (pass 3, `runs/route.rst`
+section 7): every stage from synthesis to GDS, the whole `signoff` run
+and the block's own checks. It ended `SIGNOFF FAIL` with 21 checks passed
+and routing, ir, drc, lvs, slack, clocks and electrical failed; each miss
 stands in `signoff/pending` with its figure. Its main figures are in
 `runs/signoff.csv`, and the clock report of the routed block is
-`runs/pass3_clock_report.txt`. Of the block's own checks, the outline,
-utilization, Vt and hold buffer targets, the scan shift simulation and
-the four-state simulation passed, and the clock report failed (below).
-The run took 3 hours 42 minutes on 8 threads.
+`runs/pass3_clock_report.txt`. The run took 3 hours 42 minutes on 8
+threads. Pass 4 (commit `b16bd92`) added the pin order, the removal of
+the synthesis buffers and the new power grid, and was run to GDS and
+through sign-off's layout and timing checks only (`runs/route.rst`
+section 8): grid, ir (2.27%), clocks and the clock report (347.2 ps,
+49.2 ps extracted) pass there, drc, lvs, slack and electrical fail.
 
-Pass 4 (commit `b16bd92`) has the floorplan and power grid changes made
-after pass 3 (`runs/congestion.rst` sections 4 and 5,
-`runs/power_grid.rst`). It was built to GDS and run through sign-off's
-layout and timing checks only (`runs/route.rst` section 8): grid, ir
-(2.27% at most), clocks and the clock report (347.2 ps, 49.2 ps
-extracted) pass there, and drc, lvs, slack and electrical still fail.
-The full `make signoff` has not been run on it.
+Since then the store queue search is cut in two: the candidates are
+registered at the end of load cycle 1 and the youngest one is picked in
+cycle 2 (`runs/sq_search.rst`, `doc/lsq.rst` sections 4.1 and 12), with
+the same ports and latencies, and the RTL is frozen again with it
+(commit `b1d7262`). Pass 5 (the flow of commit `0d2403a` and later, up to
+this README's commit, `runs/route.rst` section 9) runs that RTL with the
+port buffers at placement, the gaps beside the drain group kept free of
+cells, the M8 straps clear of the north edge and the macro clock move. It
+stops at global route: global routing ends with no overflow (143 in
+pass 4), but setup misses by 122.8 ps at the slow corner there (pass 4:
+80.1 ps), so no detailed route was started. The pass has not been
+through `signoff`. The ECO stage on the routed database is being written
+and has not run yet.
 
 Closed:
 
@@ -48,9 +55,12 @@ Closed:
   both pass; each review fix turned off gives a counterexample).
 - The full-size RTL at `LQ_ENTRIES` = 32, the reference model and the
   twelve-run testbench: bench, coverage (100% of lines, 98.7% of
-  branches) and mutants (29 of 30, 20 of 20) pass in pass 3.
+  branches) and mutants (29 of 30, 20 of 20) pass in pass 3. On the RTL
+  with the search cut in two the twelve runs pass, with two store queue
+  rebind walks added to the drain run after a surviving mutant of the
+  order update, and the mutation check catches 29 of 30 and 20 of 20.
 - Constraints for the `func` and `shift` modes; `signoff run --early`
-  passes on the placed database in both modes.
+  passes on the globally placed database in both modes, as CI runs it.
 - Scan chains stitched by location (15 core chains and one APB chain, none
   ending on a synchronizer's first stage), the floorplan and scan check,
   and the scan shift simulation of the final netlist (below).
@@ -65,10 +75,12 @@ Open (pass 3 figures, `signoff/pending`):
 
 - Routing: 25,843 router violations and 6,649 shorts after four
   detailed-route iterations; global routing left 757 overflows. The pin
-  and group order and the removal of the synthesis buffers, judged at
-  global route, cut the overflows to 143 and the violations after four
-  iterations to 6,057 (pass 4). More router iterations, and room around
-  the drain group where the guides are densest, are next.
+  and group order and the removal of the synthesis buffers cut the
+  overflows to 143 and the violations after four iterations to 6,057
+  (pass 4). With the gaps beside the drain group kept free, global
+  routing ends with none (pass 5), and the global route stage now fails on
+  any overflow. The detailed router now runs to convergence, which no
+  pass has yet done.
 - DRC (6,366 markers on the sampled windows) and LVS (902 shorts): the
   routing shorts, and the power grid, whose M8 straps shorted VDD to VSS
   and whose via stacks broke six of the deck's rules. With the new grid
@@ -80,10 +92,19 @@ Open (pass 3 figures, `signoff/pending`):
   search, hold -33 ps at the fast corner, slew on 2,185 pins, port skew
   at `drn_valid`, clock slew 61 ps on 10 pins, 65 ports on logic with no
   buffer. Pass 4: setup -201 ps, hold -13.5 ps on one scan input, slew on
-  2,411 pins; port skew and clock slew pass. There is no ECO stage yet.
+  2,411 pins; port skew and clock slew pass. Pass 5 at global route:
+  setup -122.8 ps, hold -13.4 ps, over four classes of paths, the load and
+  store ID paths into the queues' bind and violation logic, the covered
+  bytes of the search in cycle 1 and the youngest select into the load
+  queue's flush select in cycle 2 (`runs/route.rst` section 9). Every
+  switching port now has a buffer from placement on (1,185 in a trial).
 - Clock tree: with extracted parasitics of the detoured pass 3 route the
   core clock's insertion delay reached 449.7 ps and its skew 155.3 ps;
-  on pass 4 they are 347.2 and 49.2 ps, within the targets.
+  on pass 4 they are 347.2 and 49.2 ps, within the targets but with the
+  macros of the fwd2 group as the latest pins. The macros are now clocked
+  no later than the balance target (`runs/cts.rst` section 6), and the
+  late flop groups get six rounds of resizing; the extracted effect waits
+  for a routed pass.
 - IR drop: 3.25% on VDD at a drain group macro in pass 3, with the old M8
   straps; 2.27% in pass 4.
 - The hand-off views have been tried on a clock tree database only.
@@ -131,6 +152,10 @@ Weaknesses known and left as they are:
   which the specification's clock ratio never reaches.
 - The drc check reads 62 of the die's 306 windows; the others were not
   checked.
+- CI's floorplan and scan check runs on the globally placed database, so
+  the rule that no cell lies inside a macro keep-out is judged only when
+  the check is given the legalized database (`CHECK_PLACED`); on the
+  globally placed one it prints an INFO line with the count instead.
 
 ## Targets and measured results
 
@@ -142,7 +167,7 @@ macros' typical-only timing view are estimates.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | -318.9 ps, 437 endpoints (routed, extracted); -14.1 ps after the clock tree; -201.0 ps, 699 endpoints in pass 4 | pass 3, pass 4 | no |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | -318.9 ps, 437 endpoints (routed, extracted); -14.1 ps after the clock tree; -201.0 ps, 699 endpoints in pass 4; pass 5: -75.4 ps after the clock tree, -122.8 ps at global route | pass 3, pass 4, pass 5 | no |
 | hold at SS and FF | slack >= 0 | -32.6 ps FF (110 endpoints), -11.9 ps SS (21) (routed, extracted); +10.4 ps FF after the clock tree; -13.5 ps SS, one endpoint, in pass 4 | pass 3, pass 4 | no |
 | port budgets | the specification's | output setup -19.6 ps, core_rst_ni to flush_valid_o; port skew 68.6 ps at drn_valid against 58.8; pass 4: output setup -18.8 ps, port skew within its limit | pass 3, pass 4 | no |
 | load lookups per cycle | >= 3 | 3.000 | pass 3, bench `test=workload` | yes |
@@ -151,7 +176,7 @@ macros' typical-only timing view are estimates.
 | drains per cycle | >= 1 | 1.000 | pass 3, bench `test=workload` | yes |
 | forward latency | <= 6 cycles | 6 in every run | pass 3, bench | yes |
 | cells | about 86,500 synthesized and 100,000 placed by the trial synthesis (51,000 in the first plan), 102,000 ceiling | 86,545 synthesized, 99,661 standard cells placed and routed | pass 3 | over plan, under ceiling |
-| outline | 4:1, long edges north and south | core 329.4 x 82.35 um, die 333.72 x 83.43 um, 4.000:1 (pass 3); core 319.68 x 79.92 um, die 324.0 x 81.0 um, 4.000:1 (pass 4) | pass 3, pass 4 `check_targets` | yes |
+| outline | 4:1 (die 3.96 to 4.04), die 25,700 to 26,800 um2, long edges north and south | core 329.4 x 82.35 um, die 333.72 x 83.43 um, 4.000:1 (pass 3); core 319.68 x 79.92 um, die 324.0 x 81.0 um (26,244 um2), 4.000:1 (pass 4); core 321.84 x 80.46 um, die 326.16 x 81.54 um (26,595 um2) by the floorplan stage (pass 5) | pass 3, pass 4 `check_targets`, pass 5 floorplan log | yes |
 | starting utilization | 50% | 49.7% at floorplan, 56.5% routed (pass 3); 49.9% and 62.0% (pass 4) | pass 3, pass 4 `check_targets` | yes |
 | signal and power layers | M1 to M7 signals, M8 and M9 power | signals only on M2 to M7, straps on M8 and M9, supply pins on M9 | `check-floorplan` | yes |
 | SLVT share | <= 28% of cells | 16.0% (pass 3), 10.4% (pass 4) | pass 3, pass 4 `check_targets` | yes |
@@ -160,7 +185,7 @@ macros' typical-only timing view are estimates.
 | static IR drop | <= 3% per rail at 1.5 mW a macro | VDD 3.25% (22.8 mV) in pass 3; VDD 2.08%, VSS 2.27% in pass 4 | pass 3, pass 4 | pass 4 only |
 | slew, capacitance | the kit's limits | 2,185 slew and 10 capacitance misses at SS (pass 3); 2,411 and 8 (pass 4) | pass 3, pass 4 | no |
 | DRC, LVS | clean | 6,366 deck markers on 62 windows, 902 shorts (pass 3); 479 markers on 60 windows, 313 shorts (pass 4) | pass 3, pass 4 | no |
-| global route overflow | 0 before detailed routing | 757 (pass 3), 143 (pass 4) | pass 3, pass 4 | no |
+| global route overflow | 0 before detailed routing | 757 (pass 3), 143 (pass 4), 0 (pass 5) | pass 3, pass 4, pass 5 | pass 5 only, not yet in a sign-off run |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | pass 3 | yes |
 | coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | pass 3 | yes |
 | equivalence, structure, crossings, gate simulation | pass | pass on the final netlist | pass 3 | yes |
