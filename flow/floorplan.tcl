@@ -147,39 +147,6 @@ foreach inst $macros {
     $blockage setSoft
 }
 
-# The gaps on either side of the drain group are kept free of cells up to
-# the top of the row. Global placement put the write registers and the
-# live-value table there, next to the macro pins, so the write broadcast
-# ran along the row past the drain group, where only M6 crosses, and
-# global routing overflowed at the group's east edge.
-set drain_read [expr {[llength $macro_read_order] - 1}]
-set group_edges {}
-foreach read $macro_read_order {
-    set x0 1e12
-    set x1 0
-    foreach half {0 1} {
-        foreach write {0 1} {
-            set box [[$block findInst [dict get $copies $read $half $write]] getBBox]
-            set x0 [expr {min($x0, [$box xMin] - $halo)}]
-            set x1 [expr {max($x1, [$box xMax] + $halo)}]
-            set row_top [expr {[$box yMax] + $halo}]
-        }
-    }
-    lappend group_edges $read $x0 $x1
-}
-set slot [lsearch $macro_read_order $drain_read]
-set drain_gaps {}
-foreach {neighbour side} [list [expr {$slot - 1}] west [expr {$slot + 1}] east] {
-    if {$neighbour < 0 || $neighbour >= [llength $macro_read_order]} continue
-    lassign [lrange $group_edges [expr {3 * $slot + 1}] [expr {3 * $slot + 2}]] drain_x0 drain_x1
-    lassign [lrange $group_edges [expr {3 * $neighbour + 1}] [expr {3 * $neighbour + 2}]] other_x0 other_x1
-    set gap [expr {$side eq "west" ? [list $other_x1 $drain_x0] : [list $drain_x1 $other_x0]}]
-    odb::dbBlockage_create $block [lindex $gap 0] [dbu $core_y0] [lindex $gap 1] $row_top
-    lappend drain_gaps [list [lindex $gap 0] [dbu $core_y0] [lindex $gap 1] $row_top]
-    puts [format "floorplan: drain group %s gap %.2f to %.2f um kept free up to %.2f um" $side \
-        [um [lindex $gap 0]] [um [lindex $gap 1]] [um $row_top]]
-}
-
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -234,22 +201,6 @@ tapcell -distance $tap_distance \
     -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# The gaps kept free beside the drain group hold no cell for a tap to serve,
-# and legalization counts a cell in a blockage as out of its row
-set removed 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $tap_cell} continue
-    set box [$inst getBBox]
-    foreach gap $drain_gaps {
-        lassign $gap x0 y0 x1 y1
-        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
-            odb::dbInst_destroy $inst
-            incr removed
-            break
-        }
-    }
-}
-puts "floorplan: $removed taps removed from the gaps beside the drain group"
 
 set tie_library [get_name [get_property [lindex [get_lib_cells [lindex $tie_low 0]] 0] library]]
 repair_tie_fanout -separation 1 $tie_library/[join $tie_low /]
