@@ -26,7 +26,7 @@ its final database went through sign-off's layout and timing checks only
 for ``sq_search.rst``, it gave the same figures at each stage. Pass 5
 has the store queue search cut in two, the port buffers and the gaps
 beside the drain group kept free, and stops at global route
-(``route.rst`` section 9). Slack is at the slow corner (SS) for
+(``route.rst`` section 9); E1 is pass 5 with the gaps left free to place. Slack is at the slow corner (SS) for
 setup and at the fast corner (FF) for hold, with the parasitics of the
 stage: placement estimates up to the clock tree, global route estimates at
 global route. Area is that of the standard cells and macros, without taps
@@ -65,6 +65,8 @@ pass 4, route 4    GDS, sign-off   -201.0     -38.8      -2.2       143       6,
 pass 5, place      placement       -228.9     -22.5      not run    not run   not run  14,998
 pass 5, cts        clock tree      -75.4      -1.9       +12.5      not run   not run  16,013
 pass 5, grt        global route    -122.8     -19.5      -13.4      0         not run  16,013
+E1, cts            clock tree      -26.1      -0.21      +10.9      not run   not run  16,027
+E1, grt            global route    -193.8     -14.3      -28.6      0         not run  16,027
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records

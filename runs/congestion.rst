@@ -181,5 +181,7 @@ taken. Placement blockages over the row band of the two gaps beside the
 drain group, from the core edge to the top of the macro halos, keep those
 cells above the row and cut the overflow of the short route by 91%. The
 blocked area is 2 x 41.3 x 17.9 um, 6% of the core, and the placement
-density stays at 0.55. The floorplan now holds these blockages, and the
-global route stage fails if any overflow is left after its iterations.
+density stays at 0.55. The gpl stage now blocks these gaps while global
+placement runs (``route.rst`` section 9 gives why not for longer), and
+the global route stage fails if any overflow is left after its
+iterations.

@@ -475,10 +475,27 @@ the search well down the list::
 
 So the drain input paths closed in pass 5, while the load and store ID
 paths into the queues' bind and violation logic, absent from pass 4's
-list, now miss by 70 to 116 ps. Which of the pass's changes moved them
-(the cut, the port buffers, or the 6% of the core kept free beside the
-drain group, which packs the rest of the strip closer) was not separated
-in this pass.
+list, now miss by 70 to 116 ps. To separate the gaps from the other
+changes, pass 5 was run again from the floorplan with the gaps left free
+to place (run E1, same RTL and flow otherwise). The table below compares
+the two.
+
+========================  ======================  ========================
+Figure                    Pass 5, gaps kept       E1, gaps open
+========================  ======================  ========================
+setup after clock tree    -75.4 ps, -1.9 ns       -26.1 ps, -0.21 ns
+setup at global route     -122.8 ps, -19.5 ns     -193.8 ps, -14.3 ns
+hold at global route      -13.4 ps FF             -30.1 ps SS, -28.6 FF
+overflow                  0 (10 iterations)       0 (over 12 iterations)
+M2 usage                  65.5%                   68.3%
+========================  ======================  ========================
+
+With the gaps open the placement estimate is 49 ps better after the
+clock tree, but global routing needs more overflow iterations to clear
+the row, and its detours leave setup 71 ps worse than with the gaps
+kept. With 30 iterations the router also clears the gaps' overflow on
+its own, so the gaps are kept for the timing at global route rather than
+for the overflow.
 
 The cut moved the search's worst path out of cycle 1, but cycle 2 now
 carries the youngest select into the load queue's flush select through
@@ -490,6 +507,44 @@ cycle 2 from the registered candidates, where they run beside the
 youngest select; the flush select of the load queue taking ``y_blocked``
 as its last input; and placement of the store and load ID registers
 nearer the queues' bind logic.
+
+Two example paths show what the report does not: the worst path into
+``u_lq.settled_q`` (-115.9 ps) runs from the store ID register at
+(202, 34) um north to (107, 77) and back south to the violation compare
+at (96, 33), and then to an OR5x1 placed at (210.7, 31.6), 114 um east of
+all its other cells, and back (147.5 and 108.6 ps in the two gates on that
+detour). The worst path into the load queue's ``mask_reg`` (-76.6 ps)
+passes two INVx1 cells that drive high fanouts at 106 to 108 ps each.
+Both are cases that timing repair with global route parasitics resizes
+or buffers, and the flow repairs only after the clock tree, on placement
+estimates, and only the worst endpoint (``-repair_tns 0``).
+
+To see what a repair at global route gives, a session outside the flow
+loaded the clock tree database of pass 5, routed it globally with the
+flow's settings, ran the setup and hold repair of ``flow/cts.tcl`` with
+global route parasitics, legalized, and routed the changed nets
+incrementally. It took 24 minutes on 4 threads::
+
+    before   setup slow wns -122.8 tns -19531.4    hold fast wns -13.4
+    repair   Resized 478 instances: 63 up, 0 up match, 0 down, 415 VT
+             Inserted 17 buffers, 483 hold buffers
+    after    setup slow wns  -50.5 tns  -1710.6    hold fast wns  +3.3
+
+The repair is not yet part of the global route stage. It needs the
+overflow reading after the incremental route as well, which this session
+did not print, and a repair of every failing endpoint rather than the
+worst one.
+
+The gaps were kept free by placement blockages that stayed from the
+floorplan to the end, with the taps inside them removed, since
+legalization counts a tap inside a blockage as out of its row. That form
+fails sign-off's tap rule in CI's early run on the globally placed
+database (6.4% of the rows over 30 um from a tap, against 2%, and 57
+cells at the gaps' edges), so the flow now blocks the gaps only while
+global placement runs, in the gpl stage, and keeps their taps. A global
+placement of that form leaves 906 um2 of cells in the row band, almost
+none of them in the two gaps, and legalizes cleanly. It has not been
+routed.
 
 The pictures below show the placement of pass 5, with the two gaps
 beside the drain group empty, and the density of its global route

@@ -1,0 +1,274 @@
+# ============================================================================
+# eco.tcl
+# Timing repair and incremental reroute of the routed block
+# ============================================================================
+set flow_corners {slow SS fast FF}
+source [file join [file dirname [info script]] setup.tcl]
+
+read_lefs
+set reports $flow_dir/reports
+file mkdir $reports
+set stage_start [clock seconds]
+
+proc log_step {name} {
+    puts [format "eco: %-40s %5d s" $name [expr {[clock seconds] - $::stage_start}]]
+}
+
+# Sign-off's cut resistance in ohms, then OpenRCX with the kit's rules.
+# write_spef reports no error when extraction found no wires.
+proc extract {spef} {
+    foreach {layers resistance} {{V1 V2 V3} 17.2 {V4 V5} 11.8 {V6 V7} 8.2 {V8 V9} 6.3} {
+        foreach layer $layers { [[ord::get_db_tech] findLayer $layer] setResistance $resistance }
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    if {![file exists $spef] || [file size $spef] == 0} { error "eco: extraction wrote no nets to $spef" }
+}
+
+# ----------------------------------------------------------------------------
+# Extraction of the routed database
+# ----------------------------------------------------------------------------
+# extract_parasitics rewrites every wire and drops the router's patches, and
+# a session cannot read a second database (ORD-0047). The routed database is
+# therefore extracted by a second run of this script, which only writes the
+# SPEF, and the database that is edited and written here is never extracted
+# before it is written.
+set route_spef $flow_dir/eco_route.spef
+if {[info exists ::env(ECO_EXTRACT)]} {
+    load_stage route
+    extract $route_spef
+    log_step "extraction of route.odb"
+    exit
+}
+set ::env(ECO_EXTRACT) 1
+exec openroad -no_init -exit [file normalize [info script]] >@ stdout 2>@ stderr
+unset ::env(ECO_EXTRACT)
+
+# ----------------------------------------------------------------------------
+# Timing before repair
+# ----------------------------------------------------------------------------
+# Sign-off limits slew to 320 ps at SS. The SIMPLE libraries give their
+# input pins no limit of their own and a default of 4,000 ps, so the limit
+# is set on the design.
+set max_slew_ps 320
+
+# The port budgets follow the clock arrival, so the constraints are read
+# again once the wires are annotated
+proc read_parasitics {spef} {
+    foreach corner [dict keys $::flow_corners] { read_spef -corner $corner $spef }
+    read_constraints 1
+    set_max_transition $::max_slew_ps [current_design]
+}
+
+# Slew and capacitance violators in a report of one corner
+proc count_violators {file} {
+    set counts {slew 0 capacitance 0}
+    set check ""
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^max (slew|capacitance)$} $line -> check]} continue
+        if {[string match *(VIOLATED)* $line]} {
+            if {$check eq ""} { error "eco: violator outside a check in $file: $line" }
+            dict incr counts $check
+        }
+    }
+    close $handle
+    return $counts
+}
+
+proc write_timing_summary {name} {
+    set handle [open $::reports/eco_$name.txt w]
+    puts $handle [format "instances          %d" [llength [[ord::get_db_block] getInsts]]]
+    puts $handle [format "utilization        %.3f" [utilization]]
+    write_slack_summary $handle
+    set found 0
+    foreach corner [dict keys $::flow_corners] {
+        set file $::reports/eco_${name}_electrical_$corner.txt
+        report_check_types -max_slew -max_capacitance -violators -scenes $corner > $file
+        dict for {check count} [count_violators $file] {
+            puts $handle [format "%-11s violators %-5s %6d" $check $corner $count]
+            incr found $count
+        }
+    }
+    close $handle
+    set counted [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$counted > 0 && $found == 0} { error "eco: the tool counts $counted violators, the reports hold none" }
+    report_checks -path_delay max -group_path_count 5 -digits 1 > $::reports/eco_${name}_paths.txt
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $::reports/eco_${name}_hold_paths.txt
+}
+
+load_stage route
+set_parasitics
+read_constraints 1
+set block [ord::get_db_block]
+
+# Every net keeps its extracted parasitics until the repair changes it, and
+# a changed net gets a placement estimate. Global route estimates would have
+# the repair reroute each net as it changes.
+estimate_parasitics -placement
+read_parasitics $route_spef
+write_timing_summary before
+log_step "timing before repair"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+proc pin_list {net} {
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    lsort $pins
+}
+
+proc signal_nets {} {
+    lmap net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set net
+    }
+}
+
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set nets_before {}
+foreach net [signal_nets] { dict set nets_before [$net getName] [pin_list $net] }
+
+# Layer adjustments of the global route stage
+foreach {layer adjustment} {M2 0.30 M3 0.25 M4 0.10 M5 0.10 M6 0.05 M7 0.05} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# The tool's summary lines go to the repair record
+set repair_lines {}
+proc run_repair {name command} {
+    tee -variable output $command
+    foreach line [split $output \n] {
+        if {[regexp {^\[INFO RSZ-\d+\] (.*)} $line -> text]} { lappend ::repair_lines [format "%-14s %s" $name $text] }
+    }
+    log_step $name
+}
+
+# Unlike at the clock tree, hold buffers may not cost setup slack here
+run_repair repair_design [list repair_design -slew_margin 10 -cap_margin 10]
+run_repair setup [list repair_timing -setup -setup_margin 0 -max_passes $setup_passes -repair_tns 0 -skip_last_gasp]
+run_repair hold [list repair_timing -hold -hold_margin $hold_margin]
+
+# ----------------------------------------------------------------------------
+# Placement of new and resized cells
+# ----------------------------------------------------------------------------
+# Every other placed cell is locked, so legalization moves only the cells
+# that the repair added, resized or moved
+set added   0
+set resized 0
+set moved   0
+set locked  {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $cells_before $name] master x y
+    if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[list $x $y] ne [$inst getLocation]} {
+        incr moved
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_connect
+check_placement -verbose
+log_step "legalized $added added, $resized resized"
+
+# ----------------------------------------------------------------------------
+# Reroute
+# ----------------------------------------------------------------------------
+# Nets of added, resized and moved cells, and nets whose pins changed
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set cell [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed [$net getName] 1
+        }
+    }
+}
+foreach net [signal_nets] {
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [pin_list $net]} {
+        dict set changed $name 1
+    }
+}
+
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbose
+log_step "global route, [dict size $changed] changed nets"
+
+proc destroy_wires {names} {
+    set destroyed 0
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+    return $destroyed
+}
+puts "eco: [destroy_wires [dict keys $changed]] wires of changed nets removed"
+
+# The router can stop on a pin without access point (DRT-1231) on a net
+# that the repair did not touch. That net's wire is removed too, and the
+# router runs again.
+set route_log $reports/eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+    set command [list detailed_route -output_drc $reports/eco_drc.rpt -verbose 1]
+    if {![catch {tee -file $route_log $command} message]} break
+    set handle [open $route_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    set nets {}
+    # The router names a port PIN/<port>
+    foreach {match pin} $pins {
+        if {[string match PIN/* $pin]} {
+            set term [$block findBTerm [string range $pin 4 end]]
+        } else {
+            set term [$block findITerm $pin]
+        }
+        if {$term ne "NULL" && [$term getNet] ne "NULL"} { lappend nets [[$term getNet] getName] }
+    }
+    set nets [lsort -unique $nets]
+    if {$attempt > 3 || [llength $nets] == 0} { error "eco: detailed route failed: $message" }
+    puts "eco: DRT-1231 on $nets, [destroy_wires $nets] wires removed"
+}
+set violations [detailed_route_num_drvs]
+log_step "detailed route, $violations violations"
+if {$violations != 0} { error "eco: detailed route left $violations violations, see $reports/eco_drc.rpt" }
+
+write_stage eco
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set handle [open $reports/eco_repair.txt w]
+puts $handle [format "cells added        %d" $added]
+puts $handle [format "cells resized      %d" $resized]
+puts $handle [format "cells moved        %d" $moved]
+puts $handle [format "nets rerouted      %d" [dict size $changed]]
+puts $handle [format "route violations   %d" $violations]
+foreach line $repair_lines { puts $handle $line }
+close $handle
+
+# Timing of the written database, extracted again
+extract $flow_dir/eco.spef
+read_parasitics $flow_dir/eco.spef
+write_timing_summary after
+write_cell_summary $reports/eco_cells.txt
+log_step "done"

@@ -37,15 +37,28 @@ Since then the store queue search is cut in two: the candidates are
 registered at the end of load cycle 1 and the youngest one is picked in
 cycle 2 (`runs/sq_search.rst`, `doc/lsq.rst` sections 4.1 and 12), with
 the same ports and latencies, and the RTL is frozen again with it
-(commit `b1d7262`). Pass 5 (the flow of commit `0d2403a` and later, up to
-this README's commit, `runs/route.rst` section 9) runs that RTL with the
+(commit `b1d7262`). Pass 5 (the flow of commit `4b26d89`, `runs/route.rst` section 9) runs that RTL with the
 port buffers at placement, the gaps beside the drain group kept free of
 cells, the M8 straps clear of the north edge and the macro clock move. It
 stops at global route: global routing ends with no overflow (143 in
 pass 4), but setup misses by 122.8 ps at the slow corner there (pass 4:
 80.1 ps), so no detailed route was started. The pass has not been
-through `signoff`. The ECO stage on the routed database is being written
-and has not run yet.
+through `signoff`. With the gaps left free (run E1) setup at global route
+was 193.8 ps short. A timing repair at global route, tried outside the
+flow on pass 5, took setup from -122.8 to -50.5 ps and hold to +3.3 ps;
+it is not yet a step of the flow. Pass 5 kept its gaps free with
+blockages from the floorplan on, which failed the tap rule of CI's early
+run; the flow of this README's commit blocks them only during global
+placement (`runs/route.rst` section 9), and that form has not been
+routed. The ECO stage on the routed database, `flow/eco.tcl`, is written
+but not yet a make stage. Its first trial, on the routed database of the
+pass 4 flow, extracted setup at -197.4 ps and hold at -15.7 ps with the
+rules that sign-off uses (sign-off gave -201.0 and -13.5 ps on pass 4),
+and its repair took setup to -73.9 ps and hold to +15.0 ps, while
+repair_design, which started from 2,648 slew misses at the slow corner,
+inserted 525 buffers and reported none left; its incremental route
+had not finished when this README was written, so the stage has not been
+shown to end clean.
 
 Closed:
 
@@ -77,9 +90,10 @@ Open (pass 3 figures, `signoff/pending`):
   detailed-route iterations; global routing left 757 overflows. The pin
   and group order and the removal of the synthesis buffers cut the
   overflows to 143 and the violations after four iterations to 6,057
-  (pass 4). With the gaps beside the drain group kept free, global
-  routing ends with none (pass 5), and the global route stage now fails on
-  any overflow. The detailed router now runs to convergence, which no
+  (pass 4). With 30 overflow iterations global routing ends with none in
+  pass 5, whose gaps beside the drain group were kept free, and in run E1,
+  whose gaps were not, at 71 ps more setup loss; the global route stage
+  now fails on any overflow. The detailed router now runs to convergence, which no
   pass has yet done.
 - DRC (6,366 markers on the sampled windows) and LVS (902 shorts): the
   routing shorts, and the power grid, whose M8 straps shorted VDD to VSS
