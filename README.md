@@ -37,8 +37,9 @@ Since then the store queue search is cut in two: the candidates are
 registered at the end of load cycle 1 and the youngest one is picked in
 cycle 2 (`runs/sq_search.rst`, `doc/lsq.rst` sections 4.1 and 12), with
 the same ports and latencies, and the RTL is frozen again with it
-(commit `b1d7262`). Pass 5 (the flow of commit `4b26d89`, `runs/route.rst` section 9) runs that RTL with the
-port buffers at placement, the gaps beside the drain group kept free of
+(commit `b1d7262`). Pass 5 (the flow of commit `4b26d89`,
+`runs/route.rst` section 9) runs that RTL with the port buffers at
+placement, the gaps beside the drain group kept free of
 cells, the M8 straps clear of the north edge and the macro clock move. It
 stops at global route: global routing ends with no overflow (143 in
 pass 4), but setup misses by 122.8 ps at the slow corner there (pass 4:
