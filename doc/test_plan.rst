@@ -149,15 +149,19 @@ Run                        Stimulus                                         Case
                            through 30 SQ entries
 ``test=flush``             violations on both store ports in one cycle,     S4, S5 and their
                            older and younger violations while a flush       counterexamples, two
-                           waits, operations and a dispatch group in the    violations in one cycle,
-                           transfer cycle, a store dispatched one cycle     a flush and a squashed
-                           before it, retirement held back, 40 rounds       operation, a flush and a
-                           with every LQ entry in use, in which one-byte    dispatch group, entry
-                           stores find the loads youngest first while the   fields from the binding
-                           flush waits, and a load that binds its entry     port
-                           again by ID while a flushed load with that ID
-                           and another mask and boundary stays in the
-                           register of an idle ``ld`` port, for each port
+                           waits, operations and a dispatch group in the    violations in one cycle, a
+                           transfer cycle, a store dispatched one cycle     flush and a squashed
+                           before it, retirement held back, 40 rounds with  operation, a flush and a
+                           every LQ entry in use, in which one-byte stores  dispatch group, entry
+                           find the loads youngest first while the flush    fields from the binding
+                           waits, a load that binds its entry again by ID   port, a load bound again
+                           while a flushed load with that ID and another    by ID and an older store
+                           mask and boundary stays in the register of an    address at one edge
+                           idle ``ld`` port, for each port, and a load
+                           that binds its entry again by ID after a replay
+                           while an older store address on its bytes is
+                           accepted at the same edge or one edge later, in
+                           three entries for each port
 ``test=errors``            single, double and both-bit injection,           R8, store data and error
                            forwarded to three ports and drained, both       injection
                            data ports in one cycle, an armed double-bit
@@ -229,6 +233,22 @@ bit of the old one. The new load replays twice for its source's data, so it
 binds its entry again by ID. A late older store on bytes ``F0`` must not
 flush it, and a late older store on byte 0 must, with the new load's
 boundary deciding the squashed stores and the credits.
+
+In the rebind cases of the flush run, a load first replays because the
+data of its source has not been accepted, so it keeps its entry. Once the
+data is accepted the load is presented again and binds that entry by ID,
+and an older store address on its bytes is accepted at the same edge or
+one edge later. The load did not replay the second time, so it must be
+flushed, with the port bit of that store. Held loads go ahead of it on its
+own port, 0, 10 or 21 of them on ``ld0`` and ``ld1`` and 0, 9 or 20 on
+``ld2``, so that with the design's choice it binds entries 0, 10 and 21 on
+``ld0``, 31, 21 and 10 on ``ld1`` and 1, 10 and 21 on ``ld2``. Every bit of
+the entry index is thus seen both ways on each port. The held loads were
+dispatched before both stores, so their boundary is older than the load's,
+and a flush that took the boundary from another entry would squash the two
+stores and return the wrong store credits. The results are checked the
+same way if the design picks other entries, and only this coverage is
+lost.
 
 4 Figures
 =========

@@ -2602,6 +2602,74 @@ module lsq_tb;
     wait_settled(first, nops - 1, 400);
   endtask
 
+  // A load replays for its source's data and binds its entry again by ID
+  // when it is presented the second time. An older store address on its
+  // bytes is accepted k edges later. Held loads on the same port go first,
+  // so that the load sits in another entry for each fill, and their
+  // boundary is older than the load's, so a flush that reads the boundary
+  // of the wrong entry squashes stores that it must keep.
+  task automatic rebind_race_case(input int p, input int fill, input int k);
+    int          first;
+    int          src;
+    int          late;
+    int          l;
+    int          q;
+    int          t;
+    int          t0;
+    logic [43:0] addr;
+
+    quiesce(1000);
+    first = nops;
+    q = (p + k) % 2;
+    k_hold_loads = 1;
+    for (int f = 0; f < fill; f++)
+      void'(add_load(fresh_addr(), 8'hFF, p));
+    addr = fresh_addr();
+    src = add_store(addr, 8'hFF, {rnd(), rnd()}, 1 - q);
+    late = add_store(addr, 8'h3C, {rnd(), rnd()}, q);
+    l = add_load(addr, 8'hFF, p);
+    ops[src].data_hold = 1;
+    ops[src].data_delay = 0;
+    ops[late].hold = 1;
+    ops[late].data_delay = 0;
+    ops[l].hold = 1;
+    wait_ids(first, nops - 1, 60);
+    for (t = 0; t < 100 && !(ops[src].addr_acc && (fill == 0 || ops[first + fill - 1].first_acc >= 0)); t++)
+      step(1);
+    step(2);
+
+    // First pass binds a free entry and replays for the data
+    ops[l].hold = 0;
+    for (t = 0; t < 20 && ops[l].first_acc < 0; t++)
+      step(1);
+    ops[l].hold = 1;
+    for (t = 0; t < 30 && ops[l].replays == 0; t++)
+      step(1);
+    if (ops[l].replays != 1 || !ops[l].result[73])
+      scenario_fail($sformatf("rebind race on ld%0d: first pass gave %h", p, ops[l].result));
+    ops[src].data_hold = 0;
+    for (t = 0; t < 20 && !ops[src].data_acc; t++)
+      step(1);
+    step(2);
+
+    // Second pass meets the older store address
+    t0 = cyc + 2;
+    ops[l].addr_at = t0;
+    ops[late].addr_at = t0 + k;
+    ops[l].hold = 0;
+    ops[late].hold = 0;
+    for (t = 0; t < 40 && !ops[l].squashed; t++)
+      step(1);
+    if (ops[late].addr_edge - ops[l].acc_edge != k || ops[l].replays != 1)
+      scenario_fail($sformatf("rebind race on ld%0d: store at offset %0d, %0d replays",
+                              p, ops[late].addr_edge - ops[l].acc_edge, ops[l].replays));
+    else if (!ops[l].squashed || last_flush != {2'(1 << q), ops[l].id})
+      scenario_fail($sformatf("rebind race on ld%0d after %0d loads, offset %0d: flush %h",
+                              p, fill, k, last_flush));
+    k_hold_loads = 0;
+    wait_settled(first, nops - 1, 400);
+  endtask
+
   task automatic test_flush();
     int          sa;
     int          sb;
@@ -2834,6 +2902,16 @@ module lsq_tb;
     bind_stale_case(0, 1);
     bind_stale_case(1, 2);
     bind_stale_case(2, 0);
+
+    // Bind by ID in entries 0 or 1, 31, 10 and 21, which hold every index
+    // bit both ways, while an older store address arrives
+    for (int p = 0; p < 3; p++) begin
+      int fills [3];
+      fills = (p == 2) ? '{0, 9, 20} : '{0, 10, 21};
+      foreach (fills[f])
+        for (int k = 0; k <= 1; k++)
+          rebind_race_case(p, fills[f], k);
+    end
 
     // A store retires only after its data and four cycles after its address
     begin
