@@ -17,7 +17,8 @@ file mkdir $reports
 read_guides $flow_dir/grt.guide
 
 # The layers are those of set_routing_layers, M2 to M7. The router runs
-# until it converges.
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+# until it converges, and keeps the marker report of every iteration, so
+# that a slow convergence can be located while it runs.
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 write_stage route
