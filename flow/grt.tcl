@@ -56,10 +56,32 @@ set handle [open $reports/global_route_before_repair.txt w]
 write_slack_summary $handle
 close $handle
 
+set block [ord::get_db_block]
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -max_passes $setup_passes -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
+# Only the added, resized and moved cells are legalized. Legalizing every
+# cell shifted the neighbours of the new buffers, so that the incremental
+# route took up 31,581 nets in place of 334 and detoured them again.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    lassign [dict get $cells_before $name] master x y
+    if {$master ne [[$inst getMaster] getName] || [list $x $y] ne [$inst getLocation]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 set overflow [route_overflow [list global_route -end_incremental -congestion_iterations 30 \
     -allow_congestion -resistance_aware -verbose]]
