@@ -32,11 +32,18 @@ route (``route.rst`` section 10), and 6b is pass 6 with the flush select
 of ``flush_select.rst``, stopped after the clock tree; 6c is pass 6 with
 the store queue entry gates of ``sq_entry_gates.rst``. Pass 7 is pass 6
 from its clock tree on, with the resistance-aware global route of commit
-``6e537dc`` (``route.rst`` section 10). Slack is at the slow corner (SS) for
+``6e537dc`` (``route.rst`` section 10). Pass 8 is the flow of commit
+``10724b5`` from synthesis, which repeats pass 6 and pass 7, and its
+detailed route was stopped after the first iteration. G1 to G3 are changes
+of the global route stage on pass 8's clock tree database, and pass 9 is
+G3, the stage of commit ``21450fd`` (``route.rst`` section 11). R1 is the
+flow of ``10724b5`` with the load queue result select of
+``result_select.rst``. Slack is at the slow corner (SS) for
 setup and at the fast corner (FF) for hold, with the parasitics of the
 stage: placement estimates up to the clock tree, global route estimates at
-global route. Area is that of the standard cells and macros, without taps
-and fill. The table below lists the runs.
+global route. Area is the total of the stage's cell report, which holds
+the standard cells, the macros and, once placed, the taps, but no fill.
+The table below lists the runs.
 
 =================  ==============  =========  =========  =========  ========  =======  ==========
 Run                Stage reached   WNS, ps    TNS, ns    Hold, ps   Overflow  DRC      Area, um2
@@ -82,6 +89,16 @@ pass 6, grt        global route    -70.0      -1.8       -1.6       0         no
 6c, cts            clock tree      -29.5      -0.88      +7.0       not run   not run  16,018
 6c, grt            global route    -203.6     -5.5       -5.7       0         not run  16,110
 pass 7, grt        global route    -75.9      -2.4       +3.5       0         not run  16,124
+pass 8, place      placement       -273.0     -15.2      not run    not run   not run  15,104
+pass 8, cts        clock tree      -46.3      -1.1       +10.1      not run   not run  16,107
+pass 8, grt        global route    -75.9      -2.4       +3.5       0         not run  16,124
+pass 8, route      detailed, 1st   not timed  not timed  not timed  0         74,125   16,124
+G1, grt            global route    stopped    stopped    stopped    67        not run  not kept
+G2, grt            global route    -208.8     -17.1      -8.5       0         not run  16,124
+pass 9, grt        global route    -0.0       -0.0       +6.2       0         not run  16,124
+R1, place          placement       -226.7     -24.2      not run    not run   not run  15,367
+R1, cts            clock tree      -20.4      -0.21      +9.3       not run   not run  16,378
+R1, grt            global route    stopped    stopped    stopped    158       not run  16,378
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records
@@ -109,4 +126,6 @@ Record                    Content
                           not kept
 ``sq_entry_gates.rst``    store queue entry gates opened by the offer,
                           not kept
+``result_select.rst``     load queue result select from a register, not
+                          kept
 ========================  ================================================

@@ -686,3 +686,74 @@ first route and the two stage results lie within the spread between two
 routes of one placement, but it did not close the stage. The repair at
 global route meets timing on the route that it starts from, and the
 incremental route of the changed nets then brings the misses back.
+
+11 Pass 8 and the incremental route after the repair
+=====================================================
+
+Pass 8 is the flow of commit ``10724b5`` (pass 7's global route stage)
+from an empty build folder on 8 threads. Synthesis, placement and the
+clock tree gave exactly the figures of pass 6, and the global route stage
+exactly those of pass 7 (-75.9 ps, total -2.4 ns, +3.5 ps hold at the
+fast corner), so the flow repeats from synthesis at a fixed thread count.
+
+The stage's log shows why the repair at global route did not hold. The
+first route ended at -43.0 ps (191 failing endpoints), and the repair
+inserted 15 buffers and 207 hold buffers and resized 58 cells. The
+legalization after it then took every cell, and the incremental route
+that followed took up a third of the nets and assigned their layers
+again::
+
+    Total cells:                   98218
+    Diamond Move Success:          98218 (100.00%)
+    delta HPWL                    1 %
+    [INFO GRT-0009] rerouting 31581 nets.
+
+The layer use after the incremental route differed from that of the first
+route, with M6 and M7 now carrying most of the rerouted nets:
+
+=====  ===========  ===========
+Layer  First route  Incremental
+=====  ===========  ===========
+M2     64.0%        33.5%
+M3     58.3%        26.2%
+M4     63.2%        62.8%
+M5     30.7%        30.9%
+M6     57.7%        86.7%
+M7     8.8%         57.2%
+=====  ===========  ===========
+
+Three changes of the stage were run on the clock tree database of pass 8,
+each on 4 or 6 threads (the global route stage gives the same figures on
+4 and 8 threads):
+
+=================================================  ====================  ================
+Change                                             After the stage       Kept
+=================================================  ====================  ================
+G1: adjustments M2 0.50, M3 0.40, M4 0.15 in       first route left 67   no
+place of 0.30, 0.25, 0.10, for the detailed        overflows after 30
+router's pin access                                iterations (M2 15,
+                                                   M4 22, M6 30)
+G2: incremental route without resistance-aware     -208.8 ps, -17.1 ns,  no
+layer assignment                                   hold -8.5 ps FF
+G3: cells that the repair did not add, resize      -0.0 ps, -0.0 ns,     yes
+or move locked during legalization                 hold +6.2 ps FF
+=================================================  ====================  ================
+
+In G2 the incremental route still took up 31,581 nets, and without the
+resistance-aware assignment they lost their upper layers. In G3 the
+legalization moved 273 cells by 163.5 um in total, the incremental route
+took up 334 nets, and the layer use stayed that of the first route (M6
+58.0%, M7 9.1%). The stage then ends with no failing endpoint at the slow
+corner, no overflow and 101,966 instances. The worst setup path, from
+``u_sq.candidate_q[72]`` to ``u_lq.flush_entry[17]`` (the flush select),
+has a slack of 0.0 ps that rounds to a miss. The ECO stage already
+legalized this way. G3 is in the
+flow since commit ``21450fd``.
+
+The detailed route of pass 8 was started on the database of pass 7's
+stage and stopped after its first iteration, which left 74,125 violations
+(pass 6: 75,339), when G3 was found::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0      1   2602     49   1411     39   2937    205    840    112   3189     88    835
+    eolKeepOut           0      0  14652      0   1382      0  10396      0   3352      0   2902      0    389

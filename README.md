@@ -68,6 +68,20 @@ the flush select with the search outcome last (`runs/flush_select.rst`)
 and the store queue entry gates opened by the free pool's offer
 (`runs/sq_entry_gates.rst`). The RTL is that of commit `b1d7262`.
 
+Pass 8 (`runs/route.rst` section 11) ran the flow of commit `10724b5`
+from an empty build folder and repeated pass 6 and pass 7 exactly up to
+global route. Its log showed the cause of the misses after the repair at
+global route: legalizing every cell after the repair shifted the new
+buffers' neighbours, and the incremental route took up 31,581 nets and
+assigned their layers again. With the untouched cells locked during that
+legalization (commit `21450fd`) it takes up 334, and the stage ends with
+no failing endpoint at the slow corner (-0.0 ps, rounding), +6.2 ps hold
+at the fast corner and no overflow (pass 9). A third RTL change, the
+load queue result select from a register (`runs/result_select.rst`),
+gained 26 ps after the clock tree but overflowed global routing beside
+the drain group, and was not kept; the bench run that it called for (a
+load bound again by ID while an older store address arrives) is kept.
+
 Closed:
 
 - The specification (`doc/lsq.rst`, `doc/interface.rst`), the review table
