@@ -38,7 +38,9 @@ detailed route was stopped after the first iteration. G1 to G3 are changes
 of the global route stage on pass 8's clock tree database, and pass 9 is
 G3, the stage of commit ``21450fd`` (``route.rst`` section 11). R1 is the
 flow of ``10724b5`` with the load queue result select of
-``result_select.rst``. Slack is at the slow corner (SS) for
+``result_select.rst``. P1 (padding of the six-pin cells at legalization)
+and S1 (``AO32x1`` left out of synthesis) are trials on pass 9's marker
+cluster (``route.rst`` section 12). Slack is at the slow corner (SS) for
 setup and at the fast corner (FF) for hold, with the parasitics of the
 stage: placement estimates up to the clock tree, global route estimates at
 global route. Area is the total of the stage's cell report, which holds
@@ -99,6 +101,11 @@ pass 9, grt        global route    -0.0       -0.0       +6.2       0         no
 R1, place          placement       -226.7     -24.2      not run    not run   not run  15,367
 R1, cts            clock tree      -20.4      -0.21      +9.3       not run   not run  16,378
 R1, grt            global route    stopped    stopped    stopped    158       not run  16,378
+pass 9, route      detailed, 10th  not timed  not timed  not timed  0         2,896    16,124
+P1, place          placement       -271.4     -15.2      not run    not run   not run  15,104
+S1, place          placement       -236.6     -47.3      not run    not run   not run  15,137
+S1, cts            clock tree      -86.2      -7.6       +9.5       not run   not run  16,109
+S1, grt            global route    -13.4      -0.01      +15.0      0         not run  16,146
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records

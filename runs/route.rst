@@ -757,3 +757,89 @@ stage and stopped after its first iteration, which left 74,125 violations
     Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
     Short                0      1   2602     49   1411     39   2937    205    840    112   3189     88    835
     eolKeepOut           0      0  14652      0   1382      0  10396      0   3352      0   2902      0    389
+
+12 Pass 9 detailed route
+========================
+
+Pass 9 is the global route database of G3 (section 11) routed in detail
+by ``flow/route.tcl`` of commit ``d2409cc`` on 12 threads, run by hand on
+the trial build folder, since the committed stage differs from G3's
+script only in its comments. The router keeps the marker report of every
+iteration from the second on. Its counts against pass 6 (8 threads,
+flow of ``5918672``):
+
+=========  ===============  ===============  ==============
+Iteration  Pass 6           Pass 9           Pass 9, minutes
+=========  ===============  ===============  ==============
+0          75,339           70,059           22.7
+1          36,671           32,812           21.4
+2          38,009           34,048           21.4
+3          12,128           9,561            16.3
+4          7,824            6,393            10.3
+5          6,033            4,585            9.1
+6          5,584            4,138            10.1
+7          5,000            3,477            9.9
+8          4,550            3,100            13.2
+9          not recorded     2,896            20.3
+=========  ===============  ===============  ==============
+
+Pin access took 10 minutes before the first iteration. From the fifth
+iteration on, the router used about five of its twelve threads and took
+off 10 to 20% of the markers an iteration, which at that rate would need
+some thirty more iterations. The run was stopped at landing after
+ten iterations, with 2,896 markers.
+
+The markers are not spread evenly. In the report of the second iteration
+a quarter of them (6,928 of the 26,950 written) lie in the 20 um column
+from x = 160 to 180 um, against 500 to 2,500 in the others, mostly
+end-of-line keep-outs and shorts on M2 to M4. The 4 by 5 um cells with
+the most markers are at x = 160 to 172 um and y = 35 to 60 um. The cells
+there fill only 47% of the area, but they are mostly six-pin AND-OR cells
+(503 ``AO32x1`` and 133 ``OR4x1`` of the 1,269 cells in that box), and
+the count of signal pins reaches 2,106 in the 10 by 10 um square at
+x = 160 um and y = 40 um against 1,500 to 1,800 elsewhere, with 236
+``AO32x1`` in it. Those ``AO32x1`` take their inputs from inverters and
+``AND4`` cells and feed ``OR4x1`` and ``OR5x1`` cells: the AND-OR trees
+that synthesis makes of the one-hot selects. Traced through up to six
+gates on a sample of them, they start at ``u_sq.candidate_q`` and end at
+the load queue's ``forwarded_q``: they are the youngest select of the
+store queue search in load cycle 2 and the one-hot selects of the chosen
+store's fields, for three load ports over 32 entries (``doc/lsq.rst``
+section 4.1). After the fourth iteration the column from x = 160 to 180 um
+held 4,995 of the 9,561 markers and the column from 180 to 200 um another
+1,832, against 23 to 901 in each of the other columns, so this cluster
+sets how fast the router converges.
+
+Global placement spreads cells by area, with an area adjustment for pin
+density (1,240 um2 here), which does not break up such a cluster. The
+detailed placer can pad chosen masters with free sites, but global
+placement ignores that padding. Run P1 set one free site on either side of
+``AO32x1``, ``OR4x1`` and ``OR5x1`` for every stage: global placement
+wrote a database identical to pass 8's, bit for bit, and legalization
+moved the cells 24,000 um in total against 23,594 um, with setup -271.4
+ps against -273.0 ps. The cells stay in their cluster, and the signal
+pins in the 10 by 10 um square at x = 160 um and y = 40 um were 2,098 in
+both placements. P1 was stopped after placement, since padding at
+legalization does not change the pin density that the router meets.
+
+Run S1 left ``AO32x1`` out of the cells that synthesis may use (the flow's
+``dont_use`` list), so that the AND-OR trees are built from cells with
+fewer pins for their width. Synthesis gave 88,341 cells against 88,864,
+with 1% more logic area. After placement the most signal pins in one 10
+by 10 um square were 1,873 against 2,106, and the square at x = 160 um and
+y = 40 um held 1,684, in line with its neighbours. Setup after placement
+was -236.6 ps against -273.0 ps, but the total fell from -15.2 to -47.3
+ns, mostly from the load ID into the load queue's bind, valid and field
+registers (about 150 endpoints each at -145 to -231 ps). S1 ran on 3
+threads up to placement and on 6 after it, beside the detailed route of
+pass 9. After the clock tree S1 stood at -86.2 ps (total -7.6 ns) against
+-46.3 ps (-1.1 ns), with hold +9.5 ps at the fast corner and 100,716
+instances. The global route stage of commit ``21450fd`` then took it from
+-88.4 ps (total -5.1 ns) on the first route, which needed 7 overflow
+iterations, to
+-13.4 ps on one endpoint (``u_sq.candidate_q[24]`` to the load queue's
+flush clock gate), +15.0 ps hold at the fast corner, no overflow and
+101,208 instances, against -0.0 ps in pass 9. S1 was not routed in
+detail before this landing, so whether it lets the router converge is not
+known; it is the candidate for the next pass, together with a fix for its
+one remaining path.

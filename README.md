@@ -82,6 +82,20 @@ gained 26 ps after the clock tree but overflowed global routing beside
 the drain group, and was not kept; the bench run that it called for (a
 load bound again by ID while an older store address arrives) is kept.
 
+Pass 9's detailed route (`runs/route.rst` section 12, 12 threads) ran
+ten iterations before this landing: 70,059 markers after the first,
+9,561 after the fourth and 2,896 after the tenth, fewer than pass 6 at
+each step, but falling by only 10 to 20% an iteration from the fifth on.
+After the sixth iteration 72% of the markers lay in the 20 um column at
+x = 160 to 180 um, over a cluster of the store queue search's youngest
+select and field selects (AND-OR trees of six-pin cells, up to 2,106
+signal pins in 100 um2 against 1,500 to 1,800 elsewhere). Padding those
+cells at legalization left the cluster as it was (run P1). Leaving the
+six-pin `AO32x1` out of synthesis (run S1) spread the pins evenly
+(1,873 at most in 100 um2) and ended the global route stage at -13.4 ps
+on one endpoint against pass 9's -0.0 ps, with no overflow; it has not
+yet been routed in detail.
+
 Closed:
 
 - The specification (`doc/lsq.rst`, `doc/interface.rst`), the review table
@@ -118,7 +132,8 @@ Open (pass 3 figures, `signoff/pending`):
   now fails on any overflow; pass 6 also has none after the repair at
   global route. The detailed router now runs to convergence, which no
   pass has yet done; pass 6 held 5,000 violations after eight
-  iterations, with the router still running.
+  iterations, and pass 9 2,896 after ten, with most of the rest over the store
+  queue search's select cluster at x = 160 to 200 um.
 - DRC (6,366 markers on the sampled windows) and LVS (902 shorts): the
   routing shorts, and the power grid, whose M8 straps shorted VDD to VSS
   and whose via stacks broke six of the deck's rules. With the new grid
@@ -209,7 +224,7 @@ macros' typical-only timing view are estimates.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | -318.9 ps, 437 endpoints (routed, extracted); -14.1 ps after the clock tree; -201.0 ps, 699 endpoints in pass 4; pass 5: -75.4 ps after the clock tree, -122.8 ps at global route; pass 6: -46.3 ps after the clock tree, -70.0 ps at global route after its repair; pass 7: -75.9 ps at global route | pass 3, pass 4, pass 5, pass 6, pass 7 | no |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | -318.9 ps, 437 endpoints (routed, extracted); -14.1 ps after the clock tree; -201.0 ps, 699 endpoints in pass 4; pass 5: -75.4 ps after the clock tree, -122.8 ps at global route; pass 6: -46.3 ps after the clock tree, -70.0 ps at global route after its repair; pass 7: -75.9 ps at global route; pass 9 (only the repaired cells legalized): -0.0 ps at global route, not routed clean | pass 3 to pass 9 | no |
 | hold at SS and FF | slack >= 0 | -32.6 ps FF (110 endpoints), -11.9 ps SS (21) (routed, extracted); +10.4 ps FF after the clock tree; -13.5 ps SS, one endpoint, in pass 4 | pass 3, pass 4 | no |
 | port budgets | the specification's | output setup -19.6 ps, core_rst_ni to flush_valid_o; port skew 68.6 ps at drn_valid against 58.8; pass 4: output setup -18.8 ps, port skew within its limit | pass 3, pass 4 | no |
 | load lookups per cycle | >= 3 | 3.000 | pass 3, bench `test=workload` | yes |
@@ -227,7 +242,7 @@ macros' typical-only timing view are estimates.
 | static IR drop | <= 3% per rail at 1.5 mW a macro | VDD 3.25% (22.8 mV) in pass 3; VDD 2.08%, VSS 2.27% in pass 4 | pass 3, pass 4 | pass 4 only |
 | slew, capacitance | the kit's limits | 2,185 slew and 10 capacitance misses at SS (pass 3); 2,411 and 8 (pass 4) | pass 3, pass 4 | no |
 | DRC, LVS | clean | 6,366 deck markers on 62 windows, 902 shorts (pass 3); 479 markers on 60 windows, 313 shorts (pass 4) | pass 3, pass 4 | no |
-| global route overflow | 0 before detailed routing | 757 (pass 3), 143 (pass 4), 0 (pass 5), 0 before and after the repair (pass 6) | pass 3, pass 4, pass 5, pass 6 | pass 5 and 6, not yet in a sign-off run |
+| global route overflow | 0 before detailed routing | 757 (pass 3), 143 (pass 4), 0 (pass 5), 0 before and after the repair (pass 6, pass 9) | pass 3 to pass 6, pass 9 | pass 5, 6 and 9, not yet in a sign-off run |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | pass 3 | yes |
 | coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | pass 3 | yes |
 | equivalence, structure, crossings, gate simulation | pass | pass on the final netlist | pass 3 | yes |
