@@ -7,7 +7,7 @@ THREADS ?= 8
 CONFIG  := signoff/lsq.toml
 RTL     := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all ci ci-function ci-flow lint bench mutants model check-macro fourstate early
+.PHONY: all ci ci-function ci-flow lint bench mutants contract model check-macro fourstate early
 
 all: place
 
@@ -23,6 +23,13 @@ bench:
 # Coverage joined at RTL freeze
 mutants:
 	signoff run $(CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/mutants
+
+# Each contract assertion must stop a run of the last bench built, repeated
+# with its broken stimulus
+CONTRACT_OUT ?= build/signoff/bench
+
+contract:
+	bash tests/check_contract.sh $(CONTRACT_OUT)
 
 model:
 	model/run.sh
@@ -65,6 +72,7 @@ early: $(FLOW_DIR)/gpl.odb
 # ----------------------------------------------------------------------------
 # The function checks and the flow run side by side
 ci-function: lint check-macro fourstate mutants
+	$(MAKE) contract CONTRACT_OUT=build/signoff/mutants
 
 ci-flow: gpl check-floorplan early
 

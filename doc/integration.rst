@@ -225,8 +225,8 @@ fall to the units below.
 ===================================  =========================================
 Unit                                 Rules
 ===================================  =========================================
-load and store address units         1, 2, 4 and 5
-store data unit                      3 and 5
+load and store address units         1, 2, 4, 5, 10 and 11
+store data unit                      3, 5 and 11
 reorder buffer                       6 and 7, and the flush receiver of rule 9
 dispatcher                           8 and 9
 ===================================  =========================================

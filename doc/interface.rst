@@ -248,6 +248,12 @@ no entry returns replay_entry alone, even when an older store would also
 block it. The store queue has 32 entries, and its squashed entries can be
 bound from cycle *f* + 2.
 
+Which free entry a load takes is left to the design. The choice cannot be
+seen at the ports, because every result, flush and credit in this document
+depends only on the number of free entries and on the IDs of the loads and
+stores. Users and testbenches may rely on the binding rules above and on
+nothing else about the entries.
+
 Search. The load searches the store queue as it stands in cycle *b* + 1:
 stores whose address was accepted at edge *b* - 1 or earlier, and which have
 not drained or been squashed by then. Of the stores that are older than
@@ -378,6 +384,10 @@ its own drivers.
    ``flush_ready_i``. The dispatcher presents no group in the cycle of the
    transfer that it counts as dispatched: a group presented in that cycle is
    discarded by the block and spends no credits.
+10. A load is presented with the store boundary that ``disp_id_o`` returned
+    with its ID.
+11. A store address is never presented on both ``sta`` ports in one cycle,
+    and store data is never presented on both ``std`` ports in one cycle.
 
 6 Requests that meet
 ====================

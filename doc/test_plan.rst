@@ -64,7 +64,8 @@ Output                              Check
 ``cred_load_o``, ``cred_store_o``   exact count in every cycle
 ``drn_valid_o`` and payload         exact cycle from the pick rule (4.7), every payload bit,
                                     and held while not ready
-counters and ``ERRLOG``             exact values read over APB with the core idle
+counters and ``ERRLOG``             exact values read over APB with the core idle, bounds
+                                    read in traffic, the log of errors at one edge
 ``INJECT``                          the bits last written, zero after an APB reset
 ==================================  =========================================================
 
@@ -82,14 +83,49 @@ so it is checked for being non-zero and the same for every error of one
 kind. In reset every ready and valid output must be low from the instant
 ``core_rst_ni`` falls, and credits and slot valid bits must be zero from
 the third edge of the reset. The first cycle with ready outputs high after
-a core reset must return 128 credits of each kind, and it must come within
-eight cycles of the release.
+a core reset must be cycle *e* + 3 of section 7 and return 128 credits of
+each kind.
 
-The contract assertions cover rules 1 to 8 of section 5. Rule 1 is checked
-for operations that were refused or that replayed, since the testbench
-alone knows when an address becomes available. Rule 9 is met by the
+The model counts FORWARDS, REPLAYS, CORRECTED and UNCORRECT, and updates
+``ERRLOG``, at the transfer of each result and drain. Of several errors at
+one edge it logs the drain's, else that of the lowest numbered ``fwd``
+port (section 8). A counter read in traffic must lie between the model's
+count ten cycles before the access begins and its count when the access
+ends.
+
+The contract assertions cover rules 1 to 8, 10 and 11 of section 5. Rule 1
+is checked for operations that were refused or that replayed, since the
+testbench alone knows when an address becomes available. Rule 4 is checked
+for a load presented after its result and after its retirement, until
+dispatch returns its ID again. A load presented before its ID is returned,
+which happens only in the first cycle after a core reset, has its boundary
+checked against rule 10 when the ID comes back. Rule 9 is met by the
 dispatcher, which counts a group presented in a flush transfer cycle as not
 dispatched.
+
+Each assertion of rules 4 (after retirement), 10 and 11 is shown to stop a
+run whose stimulus breaks the rule once. The plusarg ``+bad`` makes the
+break at the first chance from cycle 300, in one of the runs below.
+``make contract`` repeats these runs from the bench that signoff built
+last (``CONTRACT_OUT``, by default ``build/signoff/bench``), and each must
+end on its own assertion. CI does the same on the bench of the mutation
+check.
+
+======================================  ===========================================  ========
+Plusargs                                Break                                        Rule
+======================================  ===========================================  ========
+``+test=random +seed=1``                the load retired last presented again on an  4
+``+bad=retired_load``                   idle ``ld`` port
+``+test=random +seed=1 +bad=boundary``  a new presentation of a load with its         10
+                                        boundary plus one
+``+test=reset_core``                    the same for a load presented in the first   10
+``+bad=early_boundary``                 cycle after a core reset, before its ID is
+                                        returned
+``+test=random +seed=1``                the store address on ``sta0`` presented on   11
+``+bad=store_twice``                    ``sta1`` too
+``+test=random +seed=1``                the store data on ``std0`` presented on      11
+``+bad=data_twice``                     ``std1`` too
+======================================  ===========================================  ========
 
 3 Runs
 ======
@@ -163,14 +199,18 @@ Run                        Stimulus                                         Case
                            accepted at the same edge or one edge later, in
                            three entries for each port
 ``test=errors``            single, double and both-bit injection,           R8, store data and error
-                           forwarded to three ports and drained, both       injection
-                           data ports in one cycle, an armed double-bit
+                           forwarded to three ports and drained, both       injection, errors at one
+                           data ports in one cycle, an armed double-bit     edge (section 8)
                            error replaced by a second write, the error
                            log read after a corrected forward on ``fwd1``
-                           or ``fwd2`` alone and before the drain, and
-                           every counter after traffic
-``test=reset_core``        core reset between edges in mid-traffic, APB     R7
-                           accesses during it, every port in the first
+                           or ``fwd2`` alone and before the drain, errors
+                           of two or three ``fwd`` ports and of the drain
+                           at one edge, every counter in traffic, and
+                           every counter after traffic and after the
+                           errors at one edge
+``test=reset_core``        core reset between edges in mid-traffic, APB     R7, core reset alone
+                           accesses during it, a transfer on every
+                           address port and an APB read in the first
                            cycle after it, then 46 core resets in
                            traffic with a counter read or an ``INJECT``
                            write starting 25 ns after to 30 ns before the
@@ -184,6 +224,66 @@ a clock tree case and has no testbench run. A2 is covered by the random
 runs and by the flush rounds, whose loads bind out of ID order. The macro
 model stops a run when a word is written and read on one edge, which is
 the check of the race run's late store data and of R10.
+
+Each reset is applied alone in mid-traffic, and an access follows in the
+first cycle after it ends, in the places below. The reset that is not
+under test stays high throughout, and the outputs are compared in every
+cycle outside the core reset.
+
+=================================  ==============  ================================================
+Case                               Run             Place
+=================================  ==============  ================================================
+core reset alone in mid-traffic    ``reset_core``  after 500 cycles of random traffic,
+                                                   ``core_rst_ni`` falls 0.37 of a period after
+                                                   an edge, every address port presents random
+                                                   operations while it is low, and APB reads of
+                                                   LOADS, ``ERRLOG``, ``INJECT`` and an unused
+                                                   address must end with an error
+transfer in the first cycle after  ``reset_core``  loads on ``ld0`` to ``ld2`` and stores on
+the core reset                                     ``sta0`` and ``sta1``, presented with the IDs
+                                                   that restart at zero, must be accepted at edge
+                                                   *e* + 3, and store data on both ``std`` ports
+                                                   and a dispatch group follow in cycle *e* + 4.
+                                                   The first ready cycle is checked to be *e* + 3
+                                                   after every core reset of every run.
+APB access in the first cycle      ``reset_core``  a LOADS read is started at the first falling
+after the core reset                               APB clock edge after the ready outputs rise,
+                                                   and must end with an error and data zero or
+                                                   with a count no larger than the model's
+APB reset alone in mid-traffic     ``reset_apb``   in random traffic, after an injected error has
+                                                   been used, ``apb_rst_ni`` falls 3.7 ns after
+                                                   the first access-phase edge of a LOADS read,
+                                                   which must be lost, and stays low for four
+                                                   APB cycles while the traffic goes on
+APB access in the first cycle      ``reset_apb``   ``apb_rst_ni`` rises 2.3 ns after an APB edge,
+after the APB reset                                and an ``INJECT`` read whose setup phase ends
+                                                   at the next APB edge must return zero without
+                                                   an error
+=================================  ==============  ================================================
+
+In the errors run's case of errors at one edge, four stores with errors
+stay in the SQ: stores A and C with a double-bit error and B and D with a
+single-bit error. In each of four rounds, loads on the ports listed read
+them while every ``fwd`` port is held, and the ports are then opened
+together, so that all results of the round transfer at one edge, which is
+checked. In the last round the drain is held with A waiting on it and
+opened for that edge alone. The error log is read after each round, with
+the drain still held, and must name the store below. Each round's store
+differs from the log before it and from the store of every other error of
+the round.
+
+=====  ========  ========  ========  =======  ========
+Round  ``fwd0``  ``fwd1``  ``fwd2``  drain    Logged
+=====  ========  ========  ========  =======  ========
+1                B         C                  B
+2      D         C         B                  D
+3      C                   D                  C
+4      B         D         C         A        A
+=====  ========  ========  ========  =======  ========
+
+B, C and D then drain. With the core idle, every register must equal the
+model's, and FORWARDS, CORRECTED and UNCORRECT must have grown by exactly
+10, 8 and 6 since the case began.
 
 In each rebind walk of the drain run, 66 stores write every byte of one
 doubleword, and a load of the whole doubleword follows each store in
@@ -212,9 +312,8 @@ for entry *e*\ :sub:`k`, and the store that finds it writes byte (*e*\ :sub:`k`
 31 + *s* *k* modulo 32, with the stride *s* taking the odd values 31, 27,
 1, 5, 13, 21, 9 and 17, and the loads are presented three a cycle on all
 three ``ld`` ports in the order of *e*\ :sub:`k`, so that loads of one cycle
-bind together. The specification does not say which free entry a load
-takes. The other 32 rounds rely on the design's choice, the lowest free
-entry on ``ld0`` and the highest on ``ld1``. Their loads are presented one a
+bind together. The other 32 rounds rely on the design's choice, the lowest
+free entry on ``ld0`` and the highest on ``ld1``. Their loads are presented one a
 cycle, on ``ld0`` in rising order for the entries below the oldest load's
 entry, on ``ld1`` in falling order for those above it, and the oldest load
 last, so that each load lands in its own entry. The order of entries from
@@ -249,6 +348,15 @@ and a flush that took the boundary from another entry would squash the two
 stores and return the wrong store credits. The results are checked the
 same way if the design picks other entries, and only this coverage is
 lost.
+
+The interface specification leaves the choice of a free LQ entry to the
+design (section 4.3), and no check of the testbench depends on it. The
+coverage of the flush run's age walks and rebind cases, and of the race
+run's late older stores in 30 entries, does depend on it: these cases
+place loads in particular entries through the design's present choice
+(``ld0`` the lowest free entry, ``ld1`` the highest, ``ld2`` the second
+lowest while three or more are free). Under another choice every result
+is still checked, and only this entry coverage is lost.
 
 4 Figures
 =========

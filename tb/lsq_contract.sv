@@ -42,6 +42,7 @@ module lsq_contract (
   localparam int REPLAYED = 2;
   localparam int DONE     = 3;
   localparam int SQUASHED = 4;
+  localparam int RETIRED  = 5;
 
   localparam int DATA     = 2;
 
@@ -68,6 +69,12 @@ module lsq_contract (
   bit          l_known [256];
   logic [7:0]  l_bnd   [256];
   int          l_wait  [256];
+
+  // Boundary returned by dispatch, and one presented before that return
+  bit          l_disp_known [256];
+  logic [7:0]  l_disp_bnd   [256];
+  bit          l_pres_known [256];
+  logic [7:0]  l_pres_bnd   [256];
 
   // Stores by ID
   int          s_state     [256];
@@ -108,6 +115,10 @@ module lsq_contract (
       l_known[i] = 0;
       l_bnd[i] = 0;
       l_wait[i] = -1;
+      l_disp_known[i] = 0;
+      l_disp_bnd[i] = 0;
+      l_pres_known[i] = 0;
+      l_pres_bnd[i] = 0;
       s_state[i] = IDLE;
       s_known[i] = 0;
       s_addr_edge[i] = 0;
@@ -195,17 +206,35 @@ module lsq_contract (
     for (int p = 0; p < 3; p++) begin
       if (ld_valid_i[p]) begin
         logic [7:0] id;
+        logic [7:0] bnd;
         id = ld_payload_i[68*p+60 +: 8];
+        bnd = ld_payload_i[68*p+52 +: 8];
         if (l_state[id] == INFLIGHT)
           violation($sformatf("ld%0d presents load %h while it is in flight", p, id));
         if (l_state[id] == DONE)
           violation($sformatf("ld%0d presents load %h after its result", p, id));
+        if (l_state[id] == RETIRED)
+          violation($sformatf("ld%0d presents load %h after it retired", p, id));
         if (l_state[id] == SQUASHED)
           violation($sformatf("ld%0d presents squashed load %h", p, id));
+        // Rule 10, checked at the return for a load presented before it
+        if (l_disp_known[id] && bnd != l_disp_bnd[id])
+          violation($sformatf("ld%0d presents load %h with boundary %h, dispatch returned %h",
+                              p, id, bnd, l_disp_bnd[id]));
+        if (!l_disp_known[id]) begin
+          l_pres_known[id] = 1;
+          l_pres_bnd[id] = bnd;
+        end
         l_known[id] = 1;
         l_wait[id] = -1;
       end
     end
+
+    // Rule 11: one store on one port at a time, for its address and its data
+    if (sta_valid_i == 2'b11 && sta_payload_i[52 +: 8] == sta_payload_i[112 +: 8])
+      violation($sformatf("store %h presented on both store address ports", sta_payload_i[52 +: 8]));
+    if (std_valid_i == 2'b11 && std_payload_i[64 +: 8] == std_payload_i[136 +: 8])
+      violation($sformatf("data of store %h presented on both store data ports", std_payload_i[64 +: 8]));
     for (int q = 0; q < 2; q++) begin
       if (sta_valid_i[q]) begin
         logic [7:0] id;
@@ -266,8 +295,10 @@ module lsq_contract (
     for (logic [7:0] id = ret_load_prev; id != ret_load_i; id++) begin
       if (l_state[id] != DONE)
         violation($sformatf("load %h retired without a result free of replay", id));
-      l_state[id] = IDLE;
+      l_state[id] = RETIRED;
       l_known[id] = 0;
+      l_disp_known[id] = 0;
+      l_pres_known[id] = 0;
     end
     ret_load_prev = ret_load_i;
     if (flush_valid_o && older(fx_id, ret_load_i))
@@ -356,9 +387,11 @@ module lsq_contract (
         logic [7:0] sid;
         lid = fx_id + 8'(k);
         sid = fx_bnd + 8'(k);
-        if (l_known[lid] || l_state[lid] != IDLE) begin
+        if (l_known[lid] || (l_state[lid] != IDLE && l_state[lid] != RETIRED)) begin
           l_state[lid] = SQUASHED;
           l_wait[lid] = -1;
+          l_disp_known[lid] = 0;
+          l_pres_known[lid] = 0;
         end
         if (s_known[sid] || s_state[sid] != IDLE) begin
           s_state[sid] = SQUASHED;
@@ -390,11 +423,19 @@ module lsq_contract (
         end else begin
           if (cyc <= squash_until && !older(id, squash_load)) begin
             l_state[id] = SQUASHED;
-          end else if (l_state[id] == IDLE || l_state[id] == SQUASHED) begin
-            l_state[id] = IDLE;
-            l_known[id] = 1;
-            l_wait[id] = -1;
-            l_inc[id]++;
+          end else begin
+            if (l_state[id] == IDLE || l_state[id] == SQUASHED || l_state[id] == RETIRED) begin
+              l_state[id] = IDLE;
+              l_known[id] = 1;
+              l_wait[id] = -1;
+              l_inc[id]++;
+            end
+            if (l_pres_known[id] && l_pres_bnd[id] != slot[35:28])
+              violation($sformatf("load %h was presented with boundary %h, dispatch returned %h",
+                                  id, l_pres_bnd[id], slot[35:28]));
+            l_disp_known[id] = 1;
+            l_disp_bnd[id] = slot[35:28];
+            l_pres_known[id] = 0;
           end
         end
       end

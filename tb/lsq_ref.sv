@@ -150,6 +150,8 @@ module lsq_ref
   int          fq_due   [3][FQ_DEPTH];
   logic [75:0] fq_pay   [3][FQ_DEPTH];
   logic [75:0] fq_care  [3][FQ_DEPTH];
+  int          fq_err   [3][FQ_DEPTH];
+  logic [7:0]  fq_src   [3][FQ_DEPTH];
   int          fq_head  [3];
   int          fq_count [3];
   int          ld_out   [3];
@@ -310,17 +312,18 @@ module lsq_ref
     return kind;
   endfunction
 
-  function automatic void log_error(input int kind, input logic [7:0] id);
+  function automatic void count_error(input int kind);
     if (kind == 1)
       cnt[6]++;
     if (kind == 2)
       cnt[7]++;
-    if (kind != 0) begin
-      errlog_known = 1;
-      errlog_valid = 1;
-      errlog_double = (kind == 2);
-      errlog_id = id;
-    end
+  endfunction
+
+  function automatic void log_error(input int kind, input logic [7:0] id);
+    errlog_known = 1;
+    errlog_valid = 1;
+    errlog_double = (kind == 2);
+    errlog_id = id;
   endfunction
 
   function automatic logic [63:0] read_word(input logic [7:0] id);
@@ -372,6 +375,8 @@ module lsq_ref
     logic [143:0] group;
     int          binds;
     logic [7:0]  ret_store_prev;
+    int          log_kind;
+    logic [7:0]  log_id;
 
     free_early = SQN - sq_used;
     free_late = free_early - squashed_1 - squashed_2;
@@ -392,6 +397,8 @@ module lsq_ref
     cred_load_now = 0;
     cred_store_now = 0;
     squashed_now = 0;
+    log_kind = 0;
+    log_id = 0;
 
     // Retire pointers
     begin
@@ -429,7 +436,9 @@ module lsq_ref
       if (st_live[drain_ptr] && pick_cyc.size() > 0) begin
         void'(pick_cyc.pop_front());
         cnt[4]++;
-        log_error(st_err[drain_ptr], drain_ptr);
+        count_error(st_err[drain_ptr]);
+        log_kind = st_err[drain_ptr];
+        log_id = drain_ptr;
         st_live[drain_ptr] = 0;
         sq_used--;
         drain_ptr++;
@@ -556,6 +565,8 @@ module lsq_ref
         logic [7:0]  mask;
         logic [75:0] pay;
         logic [75:0] care;
+        int          err;
+        logic [7:0]  src;
         bit          bound;
         id = ld_payload_i[68*p+60 +: 8];
         bnd = ld_payload_i[68*p+52 +: 8];
@@ -563,6 +574,8 @@ module lsq_ref
         mask = ld_payload_i[68*p +: 8];
         pay = 0;
         care = '1;
+        err = 0;
+        src = 0;
         cnt[0]++;
         ld_out[p]++;
         bound = 0;
@@ -628,17 +641,14 @@ module lsq_ref
               pay[71:64] = fm;
               pay[74] = (st_err[y] == 1);
               pay[75] = (st_err[y] == 2);
-              log_error(st_err[y], 8'(y));
+              err = st_err[y];
+              src = 8'(y);
               ld_perf[id] = 1;
               ld_fwd[id] = fm;
               ld_src[id] = 8'(y);
             end
           end
         end
-        if (pay[71:64] != 0)
-          cnt[1]++;
-        if (pay[72] || pay[73])
-          cnt[2]++;
         if (fq_count[p] == FQ_DEPTH) begin
           model_error($sformatf("more than %0d results waiting on fwd%0d", FQ_DEPTH, p));
         end else begin
@@ -647,6 +657,8 @@ module lsq_ref
           fq_due[p][slot] = cyc + 6;
           fq_pay[p][slot] = pay;
           fq_care[p][slot] = care;
+          fq_err[p][slot] = err;
+          fq_src[p][slot] = src;
           fq_count[p]++;
         end
       end
@@ -698,16 +710,31 @@ module lsq_ref
       end
     end
 
-    // Results leaving
+    // Results leaving, counted at their transfer
     for (int p = 0; p < 3; p++) begin
       if (fwd_x[p]) begin
         if (fq_count[p] > 0) begin
+          int h;
+          h = fq_head[p];
+          if (fq_pay[p][h][71:64] != 0)
+            cnt[1]++;
+          if (fq_pay[p][h][72] || fq_pay[p][h][73])
+            cnt[2]++;
+          count_error(fq_err[p][h]);
+          if (log_kind == 0 && fq_err[p][h] != 0) begin
+            log_kind = fq_err[p][h];
+            log_id = fq_src[p][h];
+          end
           fq_head[p] = (fq_head[p] + 1) % FQ_DEPTH;
           fq_count[p]--;
           ld_out[p]--;
         end
       end
     end
+
+    // One error log update an edge: the drain's, else the lowest port's
+    if (log_kind != 0)
+      log_error(log_kind, log_id);
 
     // Flush register, replaced only by an older offender. An offender that a
     // flush transfer squashed on its way here is dropped.

@@ -732,6 +732,9 @@ module lsq_tb;
       store_port_step(q);
       data_port_step(q);
     end
+
+    if (bad_case != "" && !bad_done && cyc >= BAD_CYCLE)
+      break_contract();
   endtask
 
   task automatic idle_drivers();
@@ -772,10 +775,13 @@ module lsq_tb;
         break;
       void'(rob.pop_front());
       ops[i].retired = 1;
-      if (ops[i].store)
+      if (ops[i].store) begin
         ret_store_next = ops[i].id + 8'd1;
-      else
+      end else begin
         ret_load_next = ops[i].id + 8'd1;
+        last_retired = i;
+        last_retired_cycle = cyc;
+      end
       n++;
     end
     ret_load = ret_load_next;
@@ -783,6 +789,77 @@ module lsq_tb;
   endtask
 
   int discarded_groups;
+
+  // ==========================================================================
+  // Contract breaks, each made once to show that its assertion fires
+  // ==========================================================================
+
+  // +bad=retired_load    a retired load presented again on an idle port
+  // +bad=boundary        a new presentation with the boundary plus one
+  // +bad=early_boundary  the same for a load presented before its ID returns,
+  //                      which only the first cycle after a core reset has
+  // +bad=store_twice     the store address on sta0 also presented on sta1
+  // +bad=data_twice      the store data on std0 also presented on std1
+  localparam int BAD_CYCLE = 300;
+
+  string bad_case;
+  bit    bad_done;
+  int    last_retired;
+  int    last_retired_cycle;
+
+  task automatic break_contract();
+    case (bad_case)
+      "retired_load": begin
+        if (last_retired >= 0 && cyc > last_retired_cycle) begin
+          for (int p = 0; p < 3 && !bad_done; p++) begin
+            if (!ld_valid[p] && !lp_refused[p]) begin
+              int i;
+              i = last_retired;
+              ld_valid[p] = 1;
+              ld_payload[68 * p +: 68] = {ops[i].id, ops[i].bnd, ops[i].addr, ops[i].mask};
+              bad_done = 1;
+            end
+          end
+        end
+      end
+      "boundary": begin
+        for (int p = 0; p < 3 && !bad_done; p++) begin
+          if (ld_valid[p] && !lp_refused[p]) begin
+            ld_payload[68 * p + 52 +: 8] = ld_payload[68 * p + 52 +: 8] + 8'd1;
+            bad_done = 1;
+          end
+        end
+      end
+      "early_boundary": begin
+        for (int p = 0; p < 3 && !bad_done; p++) begin
+          if (ld_valid[p] && !lp_refused[p] && lp_cur[p] >= 0 && ops[lp_cur[p]].presumed) begin
+            ld_payload[68 * p + 52 +: 8] = ld_payload[68 * p + 52 +: 8] + 8'd1;
+            bad_done = 1;
+          end
+        end
+      end
+      "store_twice": begin
+        if (sta_valid[0] && !sp_refused[0] && !sta_valid[1] && !sp_refused[1]) begin
+          sta_valid[1] = 1;
+          sta_payload[119:60] = sta_payload[59:0];
+          bad_done = 1;
+        end
+      end
+      "data_twice": begin
+        if (std_valid[0] && !dp_refused[0] && !std_valid[1] && !dp_refused[1]) begin
+          std_valid[1] = 1;
+          std_payload[143:72] = std_payload[71:0];
+          bad_done = 1;
+        end
+      end
+      default: begin
+        $display("BENCH FAIL %s: unknown contract break %s", test_name, bad_case);
+        $finish;
+      end
+    endcase
+    if (bad_done)
+      $display("BAD cycle %0d %s", cyc, bad_case);
+  endtask
 
   task automatic dispatch_step(input bit flush_now);
     int members [$];
@@ -1023,6 +1100,8 @@ module lsq_tb;
     ret_store_next = 0;
     ret_load = 0;
     ret_store = 0;
+    last_retired = -1;
+    last_retired_cycle = 0;
     core_up = 0;
   endtask
 
@@ -1246,13 +1325,15 @@ module lsq_tb;
                  {fwd_valid, drn_valid, flush_valid, disp_valid_bits()});
       if (!(|ld_ready) && !(|sta_ready) && !(|std_ready)) begin
         hold_wait++;
-        if (hold_wait == 8)
-          mismatch("ready outputs 8 cycles after core reset release", 7'h7F, 0);
+        if (hold_wait == 4)
+          mismatch("ready outputs in cycle e + 3 after core reset release", 7'h7F, 0);
         if (cred_load != 0 || cred_store != 0)
           mismatch("credits before the first ready cycle", 0, {cred_load, cred_store});
       end else begin
         if ({ld_ready, sta_ready, std_ready} != 7'h7F)
           mismatch("ready outputs in the first ready cycle", 7'h7F, {ld_ready, sta_ready, std_ready});
+        if (hold_wait != 3)
+          mismatch("first ready cycle after core reset release, cycles after e", 3, hold_wait);
         if (cred_load != 8'd128)
           mismatch("cred_load_o in the first ready cycle", 128, cred_load);
         if (cred_store != 8'd128)
@@ -1404,7 +1485,11 @@ module lsq_tb;
 
   task automatic check_errlog();
     logic [31:0] rdata;
-    bit          err;
+    read_errlog(rdata);
+  endtask
+
+  task automatic read_errlog(output logic [31:0] rdata);
+    bit err;
     apb_read(REG_ERRLOG, rdata, err);
     if (err) begin
       mismatch("apb_pslverr_o read ERRLOG", 0, 1);
@@ -1458,20 +1543,19 @@ module lsq_tb;
     counter_history[cyc % 16] <= exp_counters;
 
   // A read during traffic must return a snapshot taken after the access
-  // began. Counts made at transfers are allowed 10 cycles of lag, the others,
-  // counted when results come out, get only the upper bound.
+  // began, with 10 cycles allowed for the counters' lag
   task automatic check_counters_live();
     string       names [8];
     logic [31:0] rdata;
     bit          err;
     names = '{"LOADS", "FORWARDS", "REPLAYS", "STORES", "DRAINS", "FLUSHES", "CORRECTED", "UNCORRECT"};
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 8; i++) begin
       logic [31:0] low;
       low = counter_history[(cyc - 10) % 16][32 * i +: 32];
       apb_read(REG_LOADS + 8'(4 * i), rdata, err);
       if (err)
         mismatch($sformatf("apb_pslverr_o read %s in traffic", names[i]), 0, 1);
-      else if (rdata > exp_counters[32 * i +: 32] || (i != 1 && i != 2 && rdata < low))
+      else if (rdata > exp_counters[32 * i +: 32] || rdata < low)
         mismatch($sformatf("%s read in traffic, between %0d and", names[i], low),
                  exp_counters[32 * i +: 32], rdata);
     end
@@ -3017,6 +3101,138 @@ module lsq_tb;
     wait_settled(first, nops - 1, 300);
   endtask
 
+  task automatic read_counter(input int i, output logic [31:0] value);
+    bit err;
+    apb_read(REG_LOADS + 8'(4 * i), value, err);
+    if (err)
+      mismatch($sformatf("apb_pslverr_o read counter %0d", i), 0, 1);
+  endtask
+
+  // Errors of several fwd ports, and of the drain, at one edge. Four stores
+  // with errors stay in the SQ, and in each round loads on the ports listed
+  // read them while every fwd port is held, so that their results leave at
+  // one edge. The last round opens the drain for that edge alone, with the
+  // oldest store waiting on it. The log must keep the drain's error, else
+  // that of the lowest port, and each round's choice differs from the log
+  // before it and from what any other order would keep.
+  localparam int EDGE_ROUNDS = 4;
+
+  task automatic error_edge_case();
+    int          st [4];
+    logic [1:0]  kinds [4];
+    int          source [EDGE_ROUNDS][3];
+    int          t;
+    int          counted [3];
+    int          grown [3];
+    logic [31:0] base [3];
+    logic [31:0] rdata;
+
+    kinds = '{2'b10, 2'b01, 2'b10, 2'b01};
+    source = '{'{-1, 1, 2}, '{3, 2, 1}, '{2, -1, 3}, '{1, 3, 2}};
+
+    // FORWARDS, CORRECTED and UNCORRECT before the phase
+    counted = '{1, 6, 7};
+    grown = '{0, 0, 0};
+    quiesce(1000);
+    for (int c = 0; c < 3; c++)
+      read_counter(counted[c], base[c]);
+
+    // Stores with errors, held in the SQ
+    k_hold_stores = 1;
+    for (int k = 0; k < 4; k++) begin
+      inject(kinds[k]);
+      st[k] = add_store(fresh_addr(), 8'hFF, {rnd(), rnd()}, k % 2);
+      for (t = 0; t < 200 && !ops[st[k]].data_acc; t++)
+        step(1);
+      if (!ops[st[k]].data_acc || arm_pending)
+        scenario_fail($sformatf("errors at one edge: store %0d took no error", k));
+    end
+
+    for (int r = 0; r < EDGE_ROUNDS; r++) begin
+      int ld [3];
+      int first;
+      int winner;
+      int transfer;
+      int d0;
+      bit drain;
+
+      drain = (r == EDGE_ROUNDS - 1);
+      winner = drain ? 0 : -1;
+      first = nops;
+      for (int p = 0; p < 3; p++) begin
+        ld[p] = -1;
+        if (source[r][p] >= 0) begin
+          ld[p] = add_load(ops[st[source[r][p]]].addr, 8'hFF, p);
+          ops[ld[p]].hold = 1;
+          if (winner < 0)
+            winner = source[r][p];
+          grown[0]++;
+          grown[kinds[source[r][p]][1] ? 2 : 1]++;
+        end
+      end
+      wait_ids(first, nops - 1, 60);
+
+      // Results and the drain wait until all are there
+      k_force_fwd_ready = 0;
+      if (drain) begin
+        k_force_drn_ready = 0;
+        k_hold_stores = 0;
+      end
+      for (int p = 0; p < 3; p++)
+        if (ld[p] >= 0)
+          ops[ld[p]].hold = 0;
+      for (t = 0; t < 60; t++) begin
+        bit all;
+        all = !drain || (drn_valid && ops[st[0]].retired);
+        for (int p = 0; p < 3; p++)
+          if (ld[p] >= 0 && !(fwd_valid[p] && ops[ld[p]].inflight))
+            all = 0;
+        if (all)
+          break;
+        step(1);
+      end
+      step(2);
+
+      // One edge for every result and the drain
+      transfer = cyc;
+      d0 = drains_seen;
+      k_force_fwd_ready = 1;
+      if (drain)
+        k_drn_open_at = cyc;
+      step(1);
+      k_force_fwd_ready = -1;
+      k_drn_open_at = -1;
+      for (int p = 0; p < 3; p++)
+        if (ld[p] >= 0 && (!ops[ld[p]].done || ops[ld[p]].done_edge != transfer))
+          scenario_fail($sformatf("errors at one edge, round %0d: fwd%0d result not at edge %0d", r, p, transfer));
+      if (drain && drains_seen != d0 + 1)
+        scenario_fail($sformatf("errors at one edge, round %0d: no drain at edge %0d", r, transfer));
+
+      // The log, with the drain still held
+      step(4);
+      read_errlog(rdata);
+      if (!rdata[31] || rdata[30] != kinds[winner][1] || rdata[7:0] != ops[st[winner]].id)
+        scenario_fail($sformatf("errors at one edge, round %0d: ERRLOG %h, expected store %h", r, rdata,
+                                ops[st[winner]].id));
+    end
+
+    // The other three stores drain. With the drain of the last round,
+    // st[1] and st[3] add two corrected reads and st[0] and st[2] two
+    // uncorrectable ones.
+    k_force_drn_ready = -1;
+    grown[1] += 2;
+    grown[2] += 2;
+    quiesce(1000);
+    check_registers();
+    for (int c = 0; c < 3; c++) begin
+      logic [31:0] value;
+      read_counter(counted[c], value);
+      if (value != base[c] + 32'(grown[c]))
+        mismatch($sformatf("errors at one edge: counter at %h", REG_LOADS + 8'(4 * counted[c])),
+                 base[c] + 32'(grown[c]), value);
+    end
+  endtask
+
   task automatic test_errors();
     logic [63:0] data;
     defaults();
@@ -3084,6 +3300,9 @@ module lsq_tb;
     // The error log names the store of the port that found the error
     error_log_port_case(1);
     error_log_port_case(2);
+
+    // Several errors at one edge
+    error_edge_case();
 
     // One write arms one error
     begin
@@ -3318,6 +3537,9 @@ module lsq_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    bad_case = "";
+    bad_done = 0;
+    void'($value$plusargs("bad=%s", bad_case));
     rng = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (rng == 0)
       rng = 1;

@@ -190,20 +190,12 @@ Weaknesses known and left as they are:
 - One mutant survives: `!result_any[e]` stuck at 1 in the settled logic of
   `lsq_lq`. By reasoning it changes no output, since a bound entry's
   `performed_q` is already clear, but the tool's proof did not finish.
-- The reference model counts FORWARDS, REPLAYS, CORRECTED and UNCORRECT,
-  and logs an error, at the load's acceptance, while the RTL does so at
-  the result's transfer and, of several errors at one edge, keeps the
-  drain's and then the lowest `fwd` port's (`doc/interface.rst` section 8).
-  The bench reads counters only when idle or as bounds, and never makes
-  several errors at one edge, so it does not check that order.
-- The bench does not assert that a load is never presented again after
-  it retires, that a load's boundary matches the one dispatch returned,
-  or that one store is not presented on both store ports in one cycle.
-  Data of a store squashed at edge f-1 is still written to the macro at
+- Data of a store squashed at edge f-1 is still written to the macro at
   f+1, into an entry already free; nothing changes at the ports.
-- Which free load queue entry a load takes is not specified; the bench's
-  age-matrix rounds rely on the design's choice for their pair coverage,
-  though every result is still checked if that choice changes.
+- The specification leaves the choice of a free load queue entry to the
+  design; the bench's age-matrix rounds rely on the design's present
+  choice for their pair coverage, though every result is still checked
+  if that choice changes.
 - Three branches are not covered: the `test_mode_i` path of the reset
   synchronizer, and two waits in `lsq_csr` for a handshake still open,
   which the specification's clock ratio never reaches.
@@ -269,8 +261,9 @@ The project needs the tools below, as installed on the build machine.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, the macro model check, the four-state simulation, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan and scan check and `signoff run --early` on the globally placed database |
+| `make ci` | the test command: lint, the macro model check, the four-state simulation, `signoff run --only lock,design,bench,mutants,coverage`, the contract assertions on broken stimulus, the flow through global placement, the floorplan and scan check and `signoff run --early` on the globally placed database |
 | `make bench` | the testbench through `signoff` |
+| `make contract` | repeats runs of the last bench built with a broken stimulus (`+bad`), each of which must stop on its contract assertion |
 | `make model` | both Murphi models, with `model/run.sh --switches` for the counterexamples |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages, each saved under `build/flow/`; `gpl` is global placement with the write taps and scan stitching, `place` adds the port buffers, repair and legalization |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds`, `make views`, `make signoff` | the later stages, the hand-off views and the full sign-off run |
