@@ -529,6 +529,28 @@ for {set round 0} {$round < 4} {incr round} {
     if {$moved == 0} break
     estimate_parasitics -placement
 }
+
+# One level up can overshoot by 50 ps, which alone broke the skew limit
+# (run S1, with AO32x1 left out). A macro more than a step early gets one
+# delay buffer a round. A buffer in front of a macro buffer on a long wire
+# adds 30 to 40 ps, more than balance_step_ps, so counting them from the
+# gap as for flop groups overshot by as much again.
+for {set round 0} {$round < 4} {incr round} {
+    set added 0
+    foreach buffer $macro_buffers {
+        if {[macro_arrival $buffer] > $target - $balance_step_ps} continue
+        set input [$buffer findITerm A]
+        lassign [$input getAvgXY] found x y
+        set net [clock_buffer clock_delay_$delay_count $delay_buffer [um $x] [um $y] [$input getNet]]
+        $input disconnect
+        $input connect $net
+        incr delay_count
+        incr added
+    }
+    log_step "macro clock delay round $round, $added added"
+    if {$added == 0} break
+    estimate_parasitics -placement
+}
 foreach buffer $macro_buffers {
     puts [format "cts: macro buffer %-24s %6.1f ps" [$buffer getName] [macro_arrival $buffer]]
 }
