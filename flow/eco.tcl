@@ -209,10 +209,28 @@ foreach net [signal_nets] {
     }
 }
 
+# The router can end with a few markers between a signal and a rail's via
+# stack under an M9 strap. Those signal nets are routed again from scratch
+# with the changed ones.
+set marker_nets 0
+set route_report $reports/route_drc.rpt
+if {[file exists $route_report]} {
+    set handle [open $route_report]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {![dict exists $changed [$net getName]]} { incr marker_nets }
+        dict set changed [$net getName] 1
+    }
+    close $handle
+}
+puts "eco: $marker_nets nets with route markers added to the changed nets"
+
 set handle [open $reports/eco_repair.txt w]
 puts $handle [format "cells added        %d" $added]
 puts $handle [format "cells resized      %d" $resized]
 puts $handle [format "cells moved        %d" $moved]
+puts $handle [format "nets with markers  %d" $marker_nets]
 puts $handle [format "nets changed       %d" [dict size $changed]]
 foreach line $repair_lines { puts $handle $line }
 close $handle

@@ -16,9 +16,16 @@ file mkdir $reports
 # keeps no guides
 read_guides $flow_dir/grt.guide
 
-# The layers are those of set_routing_layers, M2 to M7. The router runs
-# until it converges, and keeps the marker report of every iteration, so
-# that a slow convergence can be located while it runs.
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1
+# The layers are those of set_routing_layers, M2 to M7. The router keeps
+# the marker report of every iteration, so that a slow convergence can be
+# located while it runs.
+#
+# The router stops after 25 iterations. In pass 10 it had 3 markers left
+# after 22 and 1 from the 33rd on, each beside a rail's via stack under an
+# M9 strap, and spent over an hour on that one. The ECO stage routes the
+# nets of any markers left again from scratch, and fails unless its route
+# is clean.
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 25 -verbose 1
+puts "route: [detailed_route_num_drvs] markers left"
 
 write_stage route
