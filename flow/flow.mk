@@ -90,7 +90,7 @@ $(FLOW_DIR)/grt.odb: $(call flow_stamp,$(FLOW_DIR)/cts.odb $(FLOW_SETUP) $(FLOW_
 $(FLOW_DIR)/route.odb: $(call flow_stamp,$(FLOW_DIR)/grt.odb $(FLOW_SETUP) $(FLOW_SDC) flow/route.tcl)
 	$(call flow_run,route,$(FLOW_OPENROAD) flow/route.tcl)
 
-$(FLOW_DIR)/eco.odb: $(call flow_stamp,$(FLOW_DIR)/route.odb $(FLOW_SETUP) $(FLOW_SDC) flow/eco.tcl)
+$(FLOW_DIR)/eco.odb: $(call flow_stamp,$(FLOW_DIR)/route.odb $(FLOW_SETUP) $(FLOW_SDC) flow/extract.tcl flow/eco.tcl)
 	$(call flow_run,eco,$(FLOW_OPENROAD) flow/eco.tcl)
 
 $(FLOW_DIR)/6_final.odb: $(call flow_stamp,$(FLOW_DIR)/eco.odb $(FLOW_SETUP) $(FLOW_SDC) flow/final.tcl)
@@ -125,21 +125,44 @@ $(FLOW_DIR)/6_final.gds: $(call flow_stamp,$(FLOW_DIR)/6_final.odb)
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# The corner-free views come first, since each Liberty session reads their
-# parasitics and constraints. Old views are removed, so that a failed run
-# leaves no model of an earlier layout beside the new ones.
-FLOW_VIEWS := $(addprefix $(FLOW_DIR)/views/lsq,.lef .v .sdc .spef _pins.csv _SS.lib _TT.lib _FF.lib)
+# The corner-free views come first, since the shift and Liberty sessions
+# read their parasitics and constraints. Old views are removed, so that a
+# failed run leaves no model of an earlier layout beside the new ones.
+FLOW_VIEWS := $(addprefix $(FLOW_DIR)/views/lsq,.gds .lef .v _pg.v _func.sdc _shift.sdc .spef _pins.csv \
+              _SS.lib _TT.lib _FF.lib)
 
-.PHONY: views
+.PHONY: views check-views
 
 views: $(FLOW_VIEWS)
 
-$(FLOW_VIEWS) &: $(call flow_stamp,$(FLOW_DIR)/6_final.odb $(FLOW_SETUP) $(FLOW_SDC) flow/views.tcl)
+$(FLOW_VIEWS) &: $(call flow_stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_SETUP) $(FLOW_SDC) \
+                 constraints/lsq_shift.sdc flow/extract.tcl flow/views.tcl)
 	@rm -rf $(FLOW_DIR)/views
 	$(call flow_run,views,THREADS=$(THREADS) $(FLOW_OPENROAD) flow/views.tcl)
+	$(call flow_run,views_shift,THREADS=$(THREADS) VIEW_MODE=shift $(FLOW_OPENROAD) flow/views.tcl)
 	$(call flow_run,views_SS,THREADS=$(THREADS) VIEW_CORNER=SS $(FLOW_OPENROAD) flow/views.tcl)
 	$(call flow_run,views_TT,THREADS=$(THREADS) VIEW_CORNER=TT $(FLOW_OPENROAD) flow/views.tcl)
 	$(call flow_run,views_FF,THREADS=$(THREADS) VIEW_CORNER=FF $(FLOW_OPENROAD) flow/views.tcl)
+	cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/views/lsq.gds
+
+# Each bad case must fail a check, not stop before one. A model case runs
+# at SS, an abstract case without a corner.
+VIEWS_CASES := $(wildcard tests/cases/views_*.tcl)
+
+check-views: $(FLOW_VIEWS)
+	@mkdir -p $(FLOW_LOGS)
+	@for bad in $(VIEWS_CASES); do \
+	    corner=; [[ $$bad == *views_model_* ]] && corner=SS; \
+	    log=$(FLOW_LOGS)/check_$$(basename $$bad .tcl).log; \
+	    if CHECK_CORNER=$$corner CHECK_CASE=$$bad THREADS=$(THREADS) $(FLOW_OPENROAD) tests/check_views.tcl > $$log 2>&1; then \
+	        echo "check-views: bad case $$bad passed"; exit 1; \
+	    fi; \
+	    grep -q '^FAIL  ' $$log || { echo "check-views: bad case $$bad stopped before a check, see $$log"; exit 1; }; \
+	    echo "check-views: bad case $$bad fails as it must"; \
+	done
+	THREADS=$(THREADS) $(FLOW_OPENROAD) tests/check_views.tcl
+	CHECK_CORNER=SS THREADS=$(THREADS) $(FLOW_OPENROAD) tests/check_views.tcl
+	CHECK_CORNER=FF THREADS=$(THREADS) $(FLOW_OPENROAD) tests/check_views.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check

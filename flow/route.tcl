@@ -20,12 +20,13 @@ read_guides $flow_dir/grt.guide
 # the marker report of every iteration, so that a slow convergence can be
 # located while it runs.
 #
-# The router stops after 25 iterations. In pass 10 it had 3 markers left
-# after 22 and 1 from the 33rd on, each beside a rail's via stack under an
-# M9 strap, and spent over an hour on that one. The ECO stage routes the
-# nets of any markers left again from scratch, and fails unless its route
+# The router stops after 14 iterations. In pass 10 the first 14 took two
+# hours and left 65 markers, and the next 32 took another 1.5 hours, in
+# stubborn-tile rounds of up to 21 minutes, to bring them down to one,
+# beside a rail's via stack under an M9 strap. The ECO stage routes the
+# nets of the markers left again from scratch, and fails unless its route
 # is clean.
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 25 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 14 -verbose 1
 puts "route: [detailed_route_num_drvs] markers left"
 
 write_stage route

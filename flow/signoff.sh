@@ -65,14 +65,14 @@ check targets $openroad_run tests/check_targets.tcl
 # ----------------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------------
-# The slow corner's extracted parasitics of the sign-off run, where found
+# The slow corner's extracted parasitics of the sign-off run, where found,
+# else the check's own default. Its INFO line names them in the summary.
 spef=$(find "$out" -iname "*.spef" -path "*SS*" 2>/dev/null | head -n 1)
 clock_env=(CHECK_REPORT=$targets/clock_report.txt)
 [ -n "$spef" ] && clock_env+=(CHECK_SPEF=$spef)
 bad_case clock_late_leaf env CHECK_CASE=tests/cases/clock_late_leaf.tcl CHECK_REPORT=$targets/clock_case.txt \
     $openroad_run tests/check_clock.tcl
 check clock env "${clock_env[@]}" $openroad_run tests/check_clock.tcl
-record "clock report parasitics: ${spef:-placement estimate}"
 
 # ----------------------------------------------------------------------------
 # Scan shift
