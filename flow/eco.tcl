@@ -199,28 +199,35 @@ foreach net [signal_nets] {
     }
 }
 
+# Signal nets named in a marker report
+proc marker_nets {file} {
+    set names {}
+    if {![file exists $file]} { return $names }
+    set handle [open $file]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        lappend names [$net getName]
+    }
+    close $handle
+    lsort -unique $names
+}
+
 # The router can end with a few markers between a signal and a rail's via
 # stack under an M9 strap. Those signal nets are routed again from scratch
 # with the changed ones.
-set marker_nets 0
-set route_report $reports/route_drc.rpt
-if {[file exists $route_report]} {
-    set handle [open $route_report]
-    foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        if {![dict exists $changed [$net getName]]} { incr marker_nets }
-        dict set changed [$net getName] 1
-    }
-    close $handle
+set marker_count 0
+foreach name [marker_nets $reports/route_drc.rpt] {
+    if {![dict exists $changed $name]} { incr marker_count }
+    dict set changed $name 1
 }
-puts "eco: $marker_nets nets with route markers added to the changed nets"
+puts "eco: $marker_count nets with route markers added to the changed nets"
 
 set handle [open $reports/eco_repair.txt w]
 puts $handle [format "cells added        %d" $added]
 puts $handle [format "cells resized      %d" $resized]
 puts $handle [format "cells moved        %d" $moved]
-puts $handle [format "nets with markers  %d" $marker_nets]
+puts $handle [format "nets with markers  %d" $marker_count]
 puts $handle [format "nets changed       %d" [dict size $changed]]
 foreach line $repair_lines { puts $handle $line }
 close $handle
@@ -240,12 +247,13 @@ proc destroy_wires {names} {
 }
 puts "eco: [destroy_wires [dict keys $changed]] wires of changed nets removed"
 
+# The router stops after 20 iterations here as in the route stage.
 # The router can stop on a pin without access point (DRT-1231) on a net
 # that the repair did not touch. That net's wire is removed too, and the
 # router runs again.
 set route_log $reports/eco_route.log
 for {set attempt 1} {1} {incr attempt} {
-    set command [list detailed_route -output_drc $reports/eco_drc.rpt -verbose 1]
+    set command [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1]
     if {![catch {tee -file $route_log $command} message]} break
     set handle [open $route_log]
     set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
@@ -266,7 +274,25 @@ for {set attempt 1} {1} {incr attempt} {
 }
 set violations [detailed_route_num_drvs]
 log_step "detailed route, $violations violations"
-if {$violations != 0} { error "eco: detailed route left $violations violations, see $reports/eco_drc.rpt" }
+
+# Nets of markers that remain are routed again from scratch, up to three
+# rounds. Markers that remain after that are left to sign-off's routing
+# and LVS checks, which fail on them; the count is in the ECO record.
+for {set round 1} {$violations != 0 && $round <= 3} {incr round} {
+    set nets [marker_nets $reports/eco_drc.rpt]
+    if {[llength $nets] == 0} break
+    puts "eco: round $round, [destroy_wires $nets] wires of [llength $nets] marker nets removed"
+    set command [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1]
+    if {[catch {tee -append -file $route_log $command} message]} {
+        puts "WARNING eco: detailed route round $round stopped: $message"
+        break
+    }
+    set violations [detailed_route_num_drvs]
+    log_step "detailed route round $round, $violations violations"
+}
+if {$violations != 0} {
+    puts "WARNING eco: detailed route left $violations violations, see $reports/eco_drc.rpt"
+}
 
 write_stage eco
 

@@ -24,8 +24,8 @@ read_guides $flow_dir/grt.guide
 # hours and left 65 markers, and the next 32 took another 1.5 hours, in
 # stubborn-tile rounds of up to 21 minutes, to bring them down to one,
 # beside a rail's via stack under an M9 strap. The ECO stage routes the
-# nets of the markers left again from scratch, and fails unless its route
-# is clean.
+# nets of the markers left again from scratch, in up to three more rounds
+# on the markers of its own route.
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 14 -verbose 1
 puts "route: [detailed_route_num_drvs] markers left"
 
