@@ -42,7 +42,8 @@ flow of ``10724b5`` with the load queue result select of
 and S1 (``AO32x1`` left out of synthesis) are trials on pass 9's marker
 cluster (``route.rst`` section 12). Pass 10 is S1 routed in detail, and C1
 is S1's placement with the macro clock delay of commit ``09d0ff1``
-(``route.rst`` section 13). Slack is at the slow corner (SS) for
+(``route.rst`` section 13); both were stopped by a shutdown of the build
+machine. Slack is at the slow corner (SS) for
 setup and at the fast corner (FF) for hold, with the parasitics of the
 stage: placement estimates up to the clock tree, global route estimates at
 global route. Area is the total of the stage's cell report, which holds
@@ -108,9 +109,10 @@ P1, place          placement       -271.4     -15.2      not run    not run   no
 S1, place          placement       -236.6     -47.3      not run    not run   not run  15,137
 S1, cts            clock tree      -86.2      -7.6       +9.5       not run   not run  16,109
 S1, grt            global route    -13.4      -0.01      +15.0      0         not run  16,146
-pass 10, route     detailed, 47th  not timed  not timed  not timed  0         1        16,146
+pass 10, route     detailed, 53rd  not timed  not timed  not timed  0         1        16,146
 C1, cts            clock tree      -86.2      -7.6       +9.5       not run   not run  16,109
 C1, grt            global route    +0.3       0          +15.0      0         not run  16,151
+C1, route          detailed, 1st   not timed  not timed  not timed  0         stopped  16,151
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records
