@@ -140,9 +140,13 @@ proc run_repair {name command} {
     log_step $name
 }
 
-# Unlike at the clock tree, hold buffers may not cost setup slack here
+# Unlike at the clock tree, hold buffers may not cost setup slack here.
+# Buffer removal is left out, since the incremental global router fails to
+# merge the routes of a removed buffer's nets when they come from the
+# detailed route (GRT-0703).
 run_repair repair_design [list repair_design -slew_margin 10 -cap_margin 10]
-run_repair setup [list repair_timing -setup -setup_margin 0 -max_passes $setup_passes -repair_tns 100 -skip_last_gasp]
+run_repair setup [list repair_timing -setup -setup_margin 0 -max_passes $setup_passes -repair_tns 100 -skip_last_gasp \
+    -skip_buffer_removal]
 run_repair hold [list repair_timing -hold -hold_margin $hold_margin]
 
 # ----------------------------------------------------------------------------
