@@ -279,21 +279,10 @@ for {set attempt 1} {1} {incr attempt} {
 set violations [detailed_route_num_drvs]
 log_step "detailed route, $violations violations"
 
-# Nets of markers that remain are routed again from scratch, up to three
-# rounds. Markers that remain after that are left to sign-off's routing
-# and LVS checks, which fail on them; the count is in the ECO record.
-for {set round 1} {$violations != 0 && $round <= 3} {incr round} {
-    set nets [marker_nets $reports/eco_drc.rpt]
-    if {[llength $nets] == 0} break
-    puts "eco: round $round, [destroy_wires $nets] wires of [llength $nets] marker nets removed"
-    set command [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1]
-    if {[catch {tee -append -file $route_log $command} message]} {
-        puts "WARNING eco: detailed route round $round stopped: $message"
-        break
-    }
-    set violations [detailed_route_num_drvs]
-    log_step "detailed route round $round, $violations violations"
-}
+# Markers that remain are left to sign-off's routing, DRC and LVS checks,
+# which fail on them, and their count is in the ECO record. Routing their
+# nets again from scratch made them worse in the full run: 28 markers
+# became 657 and came back down only to 35.
 if {$violations != 0} {
     puts "WARNING eco: detailed route left $violations violations, see $reports/eco_drc.rpt"
 }
