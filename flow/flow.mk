@@ -136,7 +136,7 @@ FLOW_VIEWS := $(addprefix $(FLOW_DIR)/views/lsq,.gds .lef .v _pg.v _func.sdc _sh
 views: $(FLOW_VIEWS)
 
 $(FLOW_VIEWS) &: $(call flow_stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_SETUP) $(FLOW_SDC) \
-                 constraints/lsq_shift.sdc flow/extract.tcl flow/views.tcl)
+                 constraints/lsq_shift.sdc flow/extract.tcl flow/interfaces.tcl flow/views.tcl)
 	@rm -rf $(FLOW_DIR)/views
 	$(call flow_run,views,THREADS=$(THREADS) $(FLOW_OPENROAD) flow/views.tcl)
 	$(call flow_run,views_shift,THREADS=$(THREADS) VIEW_MODE=shift $(FLOW_OPENROAD) flow/views.tcl)
@@ -163,6 +163,18 @@ check-views: $(FLOW_VIEWS)
 	THREADS=$(THREADS) $(FLOW_OPENROAD) tests/check_views.tcl
 	CHECK_CORNER=SS THREADS=$(THREADS) $(FLOW_OPENROAD) tests/check_views.tcl
 	CHECK_CORNER=FF THREADS=$(THREADS) $(FLOW_OPENROAD) tests/check_views.tcl
+
+# ----------------------------------------------------------------------------
+# Interface slack
+# ----------------------------------------------------------------------------
+# Setup and hold of each interface against its budget at SS and FF, on the
+# final database with the views' parasitics
+.PHONY: interface-slack
+
+interface-slack: $(FLOW_DIR)/6_final.odb $(FLOW_VIEWS)
+	$(call flow_run,interface_slack_SS,THREADS=$(THREADS) SLACK_CORNER=SS $(FLOW_OPENROAD) flow/interface_slack.tcl)
+	$(call flow_run,interface_slack_FF,THREADS=$(THREADS) SLACK_CORNER=FF $(FLOW_OPENROAD) flow/interface_slack.tcl)
+	@cat $(FLOW_DIR)/reports/interface_slack_SS.txt $(FLOW_DIR)/reports/interface_slack_FF.txt
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check

@@ -18,6 +18,7 @@ if {$view_corner eq ""} {
 }
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/flow/extract.tcl
+source $flow_root/flow/interfaces.tcl
 if {[info exists ::env(THREADS)] && $::env(THREADS) ne ""} { set_thread_count $::env(THREADS) }
 
 read_lefs
@@ -114,40 +115,13 @@ if {$view_corner eq "" && $view_mode eq ""} {
     # ------------------------------------------------------------------------
     # Pin order
     # ------------------------------------------------------------------------
-    # Interfaces in the order of the interface specification, each with the
-    # patterns of its ports
-    set interfaces {
-        core      {core_clk_i core_rst_ni}
-        ld0       ld0_*
-        ld1       ld1_*
-        ld2       ld2_*
-        sta0      sta0_*
-        sta1      sta1_*
-        std0      std0_*
-        std1      std1_*
-        fwd0      fwd0_*
-        fwd1      fwd1_*
-        fwd2      fwd2_*
-        drain     drn_*
-        flush     flush_*
-        dispatch  {disp_* cred_*}
-        retire    ret_*
-        apb       apb_*
-        scan      {scan_* test_mode_i}
-    }
-
     # Each edge counts from its west or south end, as the floorplan lists it
     set die [$block getDieArea]
     set edge_pins {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
         set name [$bterm getName]
-        set interface ""
-        dict for {candidate patterns} $interfaces {
-            foreach pattern $patterns {
-                if {[string match $pattern $name]} { set interface $candidate }
-            }
-        }
+        set interface [port_interface $name]
         if {$interface eq ""} { error "views: pin $name belongs to no interface" }
         set boxes {}
         foreach bpin [$bterm getBPins] { lappend boxes {*}[$bpin getBoxes] }

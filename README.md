@@ -181,6 +181,7 @@ The project needs the tools below, as installed on the build machine.
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages, each saved under `build/flow/`; `gpl` is global placement with the write taps and scan stitching, `place` adds the port buffers, repair and legalization |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds`, `make views`, `make signoff` | the later stages, the hand-off views and the full sign-off run |
 | `make check-views` | the abstract and the SS and FF timing models held to the final database, after their bad cases |
+| `make interface-slack` | setup and hold slack of each interface against its budget at SS and FF, with the hold margin left to the top, in `build/flow/reports/interface_slack_SS.txt` and `_FF.txt` |
 
 `build/` is a scratch folder and may be a link to a cache folder. Each
 stage is redone when the content of one of its inputs changes.
