@@ -104,7 +104,11 @@ S5    A load could retire before the flush      high      The reorder buffer pas
 ====  ========================================  ========  ============================================  ========================
 
 The clock checks of R9 need a built clock tree, so they run from the first
-full layout pass onwards. Every other case is covered before layout.
+full layout pass onwards. In pass 11 (the run table of the layout runs)
+sign-off's clocks check, which holds the clock slew, passed, and the clock
+report gave 64.2 ps of core clock skew. Every other case is covered
+before layout, and the testbench runs named above passed in pass 11's
+sign-off run.
 
 3 Review of the ID lookup change
 ================================

@@ -43,7 +43,9 @@ and S1 (``AO32x1`` left out of synthesis) are trials on pass 9's marker
 cluster (``route.rst`` section 12). Pass 10 is S1 routed in detail, and C1
 is S1's placement with the macro clock delay of commit ``09d0ff1``
 (``route.rst`` section 13); both were stopped by a shutdown of the build
-machine. Slack is at the slow corner (SS) for
+machine. Pass 11 is the full ``make signoff`` of ``route.rst`` section
+14, whose routed and ECO databases are timed on sign-off's extraction.
+Slack is at the slow corner (SS) for
 setup and at the fast corner (FF) for hold, with the parasitics of the
 stage: placement estimates up to the clock tree, global route estimates at
 global route. Area is the total of the stage's cell report, which holds
@@ -113,6 +115,11 @@ pass 10, route     detailed, 53rd  not timed  not timed  not timed  0         1 
 C1, cts            clock tree      -86.2      -7.6       +9.5       not run   not run  16,109
 C1, grt            global route    +0.3       0          +15.0      0         not run  16,151
 C1, route          detailed, 1st   not timed  not timed  not timed  0         stopped  16,151
+pass 11, place     placement       -236.6     -47.3      not run    not run   not run  15,137
+pass 11, cts       clock tree      -86.2      -7.6       +9.5       not run   not run  16,110
+pass 11, grt       global route    +0.3       0          +15.0      0         not run  16,151
+pass 11, route     detailed, 15th  -149.0     -33.8      +9.8       0         34       16,151
+pass 11, eco       ECO route       -135.3     -14.1      +12.8      0         28       16,275
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records

@@ -10,52 +10,26 @@ one committed store a cycle to the L1 store buffer. It is implemented flat
 on ASAP7 at 850 MHz (1.176 ns) as a 4:1 strip between the execution cluster
 (north) and the L1 data cache (south).
 
-![Routed block, pass 4](runs/pass4_final.png)
+![Routed block, pass 11](runs/pass11_final.png)
 
-The picture shows the routed block of pass 4 (`runs/README.rst`, commit
-`b16bd92`): the macro row along the south edge in four groups, fwd0,
-fwd1, drain and fwd2 from west to east, under the pins of their ports.
-Its wires still hold 6,057 of the router's violations.
+The picture shows the final database of pass 11 (`runs/README.rst`):
+the macro row along the south edge in four groups, fwd0, fwd1, drain and
+fwd2 from west to east, under the pins of their ports.
 
 ## Status
 
-The design is **not signed off**, and no pass since pass 4 has been
-routed clean. The full `make signoff` has run once, from a clean checkout
-of commit `0411ab8` (pass 3, `runs/route.rst` section 7): every stage to
-GDS, the whole `signoff` run and the block's own checks, ending `SIGNOFF
-FAIL` with routing, ir, drc, lvs, slack, clocks and electrical failed.
-Pass 4 (`b16bd92`) went through sign-off's layout and timing checks only
-(section 8). Each miss stands in `signoff/pending` with its figure.
-
-What changed since, each with its run record:
-
-- The store queue search is cut in two (`runs/sq_search.rst`), with the
-  same ports and latencies; the RTL is that of commit `b1d7262`.
-- The global route stage repairs setup and hold on global route
-  parasitics and legalizes only the cells that the repair touched: pass 9
-  ends it at -0.0 ps setup and +6.2 ps hold at FF, with no overflow
-  (`runs/route.rst` sections 10 and 11).
-- `AO32x1` is left out of synthesis (commit `21f85d5`), since it packed
-  the store queue's youngest and field selects into a pin cluster where
-  most router markers stayed. Pass 10, its detailed route, held 65
-  markers after 14 iterations and one from the 33rd on, against 2,896
-  after ten in pass 9 (section 13).
-- The clock tree stage delays macros that it moved early (commit
-  `09d0ff1`): run C1 has a core clock skew of 54.5 ps against 85.9 ps, and
-  ends the global route stage at +0.3 ps setup and +15.0 ps hold at FF,
-  with no overflow (placement and global route estimates).
-- The router stops after 14 iterations, and the ECO stage routes the nets
-  of the markers left again from scratch (commits `716ef12`, `db90047`).
-  This has not yet run end to end. C1's detailed route with it was still
-  running at this landing.
-- The hand-off views (`make views`) now include the netlist with supply
-  pins, both modes' constraints and timing models that carry the
-  derates, and `make check-views` compares them with the database. Both
-  ran only on a globally routed database with placement estimates.
-- The bench's reference model counts and logs errors at the result
-  transfer, one run makes several errors at one edge, and three more
-  contract rules are asserted, each seen to fire on a broken stimulus
-  (`make contract`).
+The design is **not signed off**. Pass 11 is the full `make signoff` from
+a clean clone of commit `940b3ae` with an empty build folder, on 12
+threads with `--record` (`runs/route.rst` section 14). Its ECO stage
+stopped twice, and each fix was pulled into the same clone, so its
+stages up to detailed routing have the content of `940b3ae` and its ECO
+stage, final database, GDS and sign-off that of commit `cec8eb9`. Sign-off
+ended `SIGNOFF FAIL`: 19 checks passed, crossings failed, routing, drc,
+lvs, slack and electrical are open in `signoff/pending`, and ir and
+clocks failed only because their pending rows had become stale, since
+removed. The block's own checks all passed (targets, clock report, scan
+shift of the final netlist, four-state simulation). The figures of the
+table below come from pass 11 unless the run column names another.
 
 Closed:
 
@@ -63,35 +37,50 @@ Closed:
   table (`doc/design_review.rst`) and the integration notes.
 - The Murphi models of the protocol and of the pipelines (`make model`).
 - The RTL at `LQ_ENTRIES` = 32 and the twelve-run testbench: bench,
-  coverage (100% of lines, 98.7% of branches) and mutants (29 of 30, 20
-  of 20) pass on the current RTL and bench.
+  coverage (100% of lines, 98.7% of branches), mutants (29 of 30, 20 of
+  20) and gate-level simulation pass in pass 11, and the contract
+  assertions fire on broken stimulus (`make contract`).
 - Constraints for the `func` and `shift` modes; `signoff run --early`
   passes on the globally placed database in both modes.
-- Scan chains stitched by location (15 core chains and one APB chain),
-  the floorplan and scan check, and the scan shift simulation of the
-  final netlist (pass 3).
-- On the final netlist of pass 3: gate-level simulation, equivalence,
-  structure, crossings, size, placement, macros, grid, power, corners,
-  parasitics and the constraint checks pass in `signoff`.
+- In pass 11: global route with no overflow, the clock tree (core clock
+  insertion 339.0 ps at most, skew 64.2 ps, extracted), hold (+12.8 ps),
+  static IR drop (VDD 2.80%, VSS 2.24%), equivalence, structure, size,
+  placement, macros, grid, power, corners, parasitics and the goals.
+- The hand-off views of pass 11's final database (`make views`) and their
+  own check (`make check-views`: three bad cases fail, and the abstract
+  and the SS and FF models match the database within their stated
+  tolerances). The pin order is `runs/pass11_pins.csv`, the clock report
+  `runs/pass11_clock_report.txt`, and the slack of each interface
+  `runs/pass11_interface_slack_SS.txt` and `_FF.txt`.
 
-Open (`signoff/pending`):
+Open (`signoff/pending`), each with its cause in `runs/route.rst`
+section 14:
 
-- A clean route through the ECO stage, then timing, DRC, LVS, IR drop,
-  electrical and clock checks on it, and the full `make signoff` from a
-  clean checkout with `--record`. The last figures on a routed database
-  are pass 4's: setup -201 ps, hold -13.5 ps, 6,057 router violations,
-  479 deck markers, 313 shorts, IR drop 2.27%, core clock 347.2 ps
-  insertion and 49.2 ps skew (extracted).
+- Routing, DRC and LVS: 28 router markers after the ECO stage, all
+  between a signal and a supply net beside the rail via stacks, whose
+  cuts lie off the M3 track grid. Sign-off counts 15 shorts and 13
+  spacing markers, 2 DRC markers (M6.S.1) and 4 LVS shorts.
+- Setup: -135.3 ps at SS on 560 endpoints, from the `fwd2` mask register
+  through the store queue coverage compare, and -65.7 ps on reset paths
+  from `core_rst_ni` to the dispatch credits. The ECO's repair saw -0.7
+  ps on placement estimates of the nets it changed.
+- Electrical: 17 pins over 320 ps of slew at SS (worst 396 ps).
+- Crossings: the core reset synchronizer of the APB domain ends scan
+  chain 15 and so drives `scan_out_o[15]` from its first stage.
+- The core clock insertion of 339.0 ps meets the 350 ps limit but not the
+  project's 335 ps margin for later ECOs.
 - Size: the first plan counted about 51,000 cells. The trial synthesis at
   `LQ_ENTRIES` = 32, the smallest load queue that the architects accept,
   gives about 86,500 cells synthesized and about 100,000 placed with the
   clock tree and hold buffers, the basis of every size figure since
-  (`doc/lsq.rst` section 5); pass 10 has 88,341 and 101,208. The ceiling of 102,000 cells stays. No logic
-  was added or left in to reach a size.
+  (`doc/lsq.rst` section 5); pass 11 has 88,325 and 98,308. The ceiling
+  of 102,000 cells stays. No logic was added or left in to reach a size.
 - The RTL looks IDs up by comparing the IDs held in each entry, in place
   of the four-bank ID-to-entry map that the requirements describe.
   Nothing changes at the ports, but the departure awaits the owner's
   acceptance (`doc/lsq.rst` section 2.8, `doc/design_review.rst` section 3).
+- Release 1.0 is not declared, since none of the open misses has yet had
+  three recorded attempts.
 
 Weaknesses known and left as they are:
 
@@ -113,46 +102,49 @@ Weaknesses known and left as they are:
 - A timing model has one clock-to-output table, from late paths, so hold
   at registers that the block's outputs feed cannot rest on it
   (`doc/integration.rst`).
-- The drc check reads 62 of the die's 306 windows; the others were not
-  checked.
+- The drc check read 60 of the die's 297 windows in pass 11; the others
+  were not checked.
+- The ECO stage judges its repair on placement estimates of the nets it
+  changes, and those nets' routed wires came out slower (pass 11).
 - CI's floorplan and scan check runs on the globally placed database, so
   the macro keep-out rule is judged only on the legalized database
   (`CHECK_PLACED`).
 
 ## Targets and measured results
 
-Figures come from the runs named in the run column; `runs/README.rst` has
-every run. Pass 3 is the complete `make signoff` of commit `0411ab8`, and
-its timing figures come from sign-off's own extraction of a routed
-database that still holds the router's shorts. Figures that rest on the
-macros' typical-only timing view are estimates.
+Figures come from pass 11, the full `make signoff` described under
+Status (sign-off report and `build/signoff/targets/summary.txt`, with
+sign-off's own extraction), unless the run column names another run;
+`runs/README.rst` has every run. Figures that rest on the macros'
+typical-only timing view are estimates.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | -318.9 ps, 437 endpoints (pass 3, routed, extracted); -201.0 ps, 699 endpoints (pass 4); at global route: -0.0 ps (pass 9), -13.4 ps (S1), +0.3 ps (C1), not routed clean | pass 3, pass 4, pass 9, S1, C1 | no |
-| hold at SS and FF | slack >= 0 | -32.6 ps FF (110 endpoints), -11.9 ps SS (21) (routed, extracted); +10.4 ps FF after the clock tree; -13.5 ps SS, one endpoint, in pass 4 | pass 3, pass 4 | no |
-| port budgets | the specification's | output setup -19.6 ps, core_rst_ni to flush_valid_o; port skew 68.6 ps at drn_valid against 58.8; pass 4: output setup -18.8 ps, port skew within its limit | pass 3, pass 4 | no |
-| load lookups per cycle | >= 3 | 3.000 | pass 3, bench `test=workload` | yes |
-| store addresses per cycle | >= 2 | 2.000 | pass 3, bench `test=workload` | yes |
-| store data per cycle | >= 2 | 2.000 | pass 3, bench `test=workload` | yes |
-| drains per cycle | >= 1 | 1.000 | pass 3, bench `test=workload` | yes |
-| forward latency | <= 6 cycles | 6 in every run | pass 3, bench | yes |
-| cells | about 86,500 synthesized and 100,000 placed by the trial synthesis (51,000 in the first plan), 102,000 ceiling | 86,545 synthesized, 99,661 standard cells placed and routed | pass 3 | over plan, under ceiling |
-| outline | 4:1 (die 3.96 to 4.04), die 25,700 to 26,800 um2, long edges north and south | core 329.4 x 82.35 um, die 333.72 x 83.43 um, 4.000:1 (pass 3); core 319.68 x 79.92 um, die 324.0 x 81.0 um (26,244 um2), 4.000:1 (pass 4); core 321.84 x 80.46 um, die 326.16 x 81.54 um (26,595 um2) by the floorplan stage (pass 5) | pass 3, pass 4 `check_targets`, pass 5 floorplan log | yes |
-| starting utilization | 50% | 49.7% at floorplan, 56.5% routed (pass 3); 49.9% and 62.0% (pass 4) | pass 3, pass 4 `check_targets` | yes |
-| signal and power layers | M1 to M7 signals, M8 and M9 power | signals only on M2 to M7, straps on M8 and M9, supply pins on M9 | `check-floorplan` | yes |
-| SLVT share | <= 28% of cells | 16.0% (pass 3), 10.4% (pass 4) | pass 3, pass 4 `check_targets` | yes |
-| insertion delay, skew | <= 350 ps, <= 80 ps | core_clk 449.7 ps at most, skew 155.3 ps (pass 3, extracted); 347.2 ps and 49.2 ps (pass 4, extracted); apb_clk 258.8 and 3.8 ps (pass 4); core_clk 331.9 ps and 54.5 ps at global route with placement estimates (C1) | pass 3, pass 4, C1 `check_clock` | pass 4 only |
-| hold buffers | < 10% of cell area | 7,597 buffers, 4.1% (pass 3); 7,427 buffers, 3.8% (pass 4) | pass 3, pass 4 `check_targets` | yes |
-| static IR drop | <= 3% per rail at 1.5 mW a macro | VDD 3.25% (22.8 mV) in pass 3; VDD 2.08%, VSS 2.27% in pass 4 | pass 3, pass 4 | pass 4 only |
-| slew, capacitance | the kit's limits | 2,185 slew and 10 capacitance misses at SS (pass 3); 2,411 and 8 (pass 4) | pass 3, pass 4 | no |
-| DRC, LVS | clean | 6,366 deck markers on 62 windows, 902 shorts (pass 3); 479 markers on 60 windows, 313 shorts (pass 4); router markers: 1 after 46 iterations (pass 10), no GDS | pass 3, pass 4, pass 10 | no |
-| global route overflow | 0 before detailed routing | 757 (pass 3), 143 (pass 4), 0 (pass 5), 0 before and after the repair (pass 6, pass 9, S1, C1) | pass 3 to pass 6, pass 9, S1, C1 | pass 5 on, not yet in a sign-off run |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | pass 3 | yes |
-| coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | pass 3 | yes |
-| equivalence, structure, crossings, gate simulation | pass | pass on the final netlist | pass 3 | yes |
-| scan shift through every chain | every chain flushes | all 16 chains flush (15 chains of 753 or 754 flops and one of 52), and a cut chain fails | pass 3 `scan_shift` | yes |
-| four-state simulation | no control output unknown after reset | 8,000 checks, 0 unknown, and the bad case fails | pass 3 `fourstate` | yes |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | -135.3 ps on 560 of 24,581 endpoints (TNS -13.65 ns); output setup -65.7 ps on 13 reset paths | pass 11 | no |
+| hold at SS and FF | slack >= 0 | +12.8 ps | pass 11 | yes |
+| port budgets | the specification's | output setup -65.7 ps, `core_rst_ni` to `cred_store_o[6]`; port skew within its limit | pass 11 | no |
+| load lookups per cycle | >= 3 | 3 | pass 11, bench `test=workload` | yes |
+| store addresses per cycle | >= 2 | 2 | pass 11, bench `test=workload` | yes |
+| store data per cycle | >= 2 | 2 | pass 11, bench `test=workload` | yes |
+| drains per cycle | >= 1 | 1 | pass 11, bench `test=workload` | yes |
+| forward latency | <= 6 cycles | 6 | pass 11, bench | yes |
+| cells | about 86,500 synthesized and 100,000 placed by the trial synthesis (51,000 in the first plan), 102,000 ceiling | 88,325 synthesized, 98,308 standard cells placed and routed | pass 11 | over plan, under ceiling |
+| outline | 4:1 (die 3.96 to 4.04), die 25,700 to 26,800 um2, long edges north and south | die 327.24 x 81.81 um (26,772 um2), core 322.92 x 80.73 um, 4.000:1 | pass 11 `check_targets`, goals | yes |
+| starting utilization | 50% | 49.9% at floorplan, 62.4% routed | pass 11 `check_targets` | yes |
+| signal and power layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, straps on M8 and M9, supply pins on M9 | `check-floorplan`, `check-views` | yes |
+| SLVT share | <= 28% of cells | 9.6% | pass 11 `check_targets` | yes |
+| insertion delay, skew | <= 350 ps, <= 80 ps | core_clk 274.8 to 339.0 ps, skew 64.2 ps; apb_clk 195.6 to 198.5 ps, skew 2.9 ps (extracted) | pass 11 `check_clock` | yes |
+| hold buffers | < 10% of cell area | 6,795 buffers, 3.4% | pass 11 `check_targets` | yes |
+| static IR drop | <= 3% per rail at 1.5 mW a macro | VDD 2.80% (19.6 mV), VSS 2.24% (15.6 mV) | pass 11 | yes |
+| slew, capacitance | the kit's limits | 17 slew misses at SS (worst 396 ps), no capacitance misses | pass 11 | no |
+| DRC, LVS | clean | 2 deck markers (M6.S.1) on 60 windows, 4 shorts; 28 router markers | pass 11 | no |
+| global route overflow | 0 before detailed routing | 0 | pass 11 | yes |
+| clock-domain crossings | every crossing through a synchronizer | the core reset synchronizer of the APB domain drives `scan_out_o[15]` from its first stage | pass 11 | no |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | pass 11 | yes |
+| coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | pass 11 | yes |
+| equivalence, structure, gate simulation | pass | pass on the final netlist | pass 11 | yes |
+| scan shift through every chain | every chain flushes | all 16 chains flush (15 chains of 753 or 754 flops and one of 52), and a cut chain fails | pass 11 `scan_shift` | yes |
+| four-state simulation | no control output unknown after reset | 8,000 checks, 0 unknown, and the bad case fails | pass 11 `fourstate` | yes |
 | Murphi models | pass, each under 5 minutes | both pass, longest 94 s | `make model` | yes |
 
 ## Tools
