@@ -120,6 +120,7 @@ pass 11, cts       clock tree      -86.2      -7.6       +9.5       not run   no
 pass 11, grt       global route    +0.3       0          +15.0      0         not run  16,151
 pass 11, route     detailed, 15th  -149.0     -33.8      +9.8       0         34       16,151
 pass 11, eco       ECO route       -135.3     -14.1      +12.8      0         28       16,275
+pass 11, final     GDS, sign-off   -135.3     -13.7      +12.8      0         28       16,275
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records
