@@ -133,12 +133,15 @@ set delay_buffer     BUFx4_ASAP7_75t_L
 set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Most flops of each clock gate size at 60 ps of typical slew, the most
-# flops and widest span (um) of one gate copy, and the slow-corner slew at
-# which a copy is sized up
+# flops and widest span (um) of one gate copy, and the slow-corner slew at a
+# register clock pin over which a copy is sized up. Sign-off allows 60 ps at
+# the typical corner, which is 92 ps at the slow one (ICGx4, 23 fF). Routed
+# gate outputs in pass 12 were up to 48% slower than the placement estimate
+# that the sizing reads, so the estimate must stay under 92 / 1.48 ps.
 set clock_gate_sizes   {12 x1 34 x3 45 x4 55 x5 78 x6p67DC 1000000 x8DC}
 set gate_cluster_flops 24
 set gate_cluster_span  25
-set gate_slew_ps       75
+set gate_slew_ps       62
 
 # Balance: mean arrivals of branches and leaf groups within half a delay
 # buffer, and no flop delayed past the ceiling, which keeps 40 ps of the

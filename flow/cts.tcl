@@ -8,7 +8,6 @@ source [file join [file dirname [info script]] setup.tcl]
 read_lefs
 load_stage place
 set_parasitics
-set_wire_rc -clock -layer M5
 read_constraints
 set block   [ord::get_db_block]
 set db      [ord::get_db]
@@ -315,24 +314,38 @@ log_step "local trees"
 # ----------------------------------------------------------------------------
 # Clock gate sizes
 # ----------------------------------------------------------------------------
-# The size table assumes short wires. A copy whose output slew at the slow
-# corner is over gate_slew_ps moves up a size, which is checked again. This
-# waits for the tree, since before it the gates see the slew of the bare
-# clock net.
+# The size table assumes short wires. A copy whose slowest register clock
+# pin is over gate_slew_ps at the slow corner moves up a size, which is
+# checked again. The register pins are judged, not the gate's output, since
+# sign-off reads the slew after the wire. This waits for the tree, since
+# before it the gates see the slew of the bare clock net.
+proc sink_slew {gate} {
+    set worst 0.0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+    return $worst
+}
+
 read_constraints 1
 estimate_parasitics -placement
 set gate_masters [lmap size {x1 x2 x3 x4 x5 x6p67DC x8DC} { set size ICG${size}_ASAP7_75t_L }]
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
     set resized 0
+    set largest 0
     foreach inst $clock_gates {
-        set master [[$inst getMaster] getName]
-        set index  [lsearch -exact $gate_masters $master]
-        if {$index + 1 >= [llength $gate_masters]} continue
-        if {[get_property [get_pins [$inst getName]/GCLK] slew_max_rise] <= $gate_slew_ps} continue
+        if {[sink_slew $inst] <= $gate_slew_ps} continue
+        set index [lsearch -exact $gate_masters [[$inst getMaster] getName]]
+        if {$index + 1 >= [llength $gate_masters]} {
+            incr largest
+            continue
+        }
         $inst swapMaster [$db findMaster [lindex $gate_masters [expr {$index + 1}]]]
         incr resized
     }
-    log_step "gate sizing round $round, $resized resized"
+    log_step "gate sizing round $round, $resized resized, $largest over at the largest size"
     if {$resized == 0} break
     estimate_parasitics -placement
 }
