@@ -177,6 +177,17 @@ interface-slack: $(FLOW_DIR)/6_final.odb $(FLOW_VIEWS)
 	@cat $(FLOW_DIR)/reports/interface_slack_SS.txt $(FLOW_DIR)/reports/interface_slack_FF.txt
 
 # ----------------------------------------------------------------------------
+# Layer resistance and capacitance
+# ----------------------------------------------------------------------------
+# Extracted figures per layer of the routed database, from which the
+# estimates of flow/setup.tcl are taken
+.PHONY: layer-rc
+
+layer-rc: $(FLOW_DIR)/route.odb
+	$(call flow_run,layer_rc,THREADS=$(THREADS) $(FLOW_OPENROAD) flow/layer_rc.tcl)
+	@cat $(FLOW_DIR)/reports/layer_rc.txt
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
 # Each bad case must fail the check before the design is held to it. The

@@ -34,7 +34,6 @@ if {[info exists ::env(SLACK_SPEF)] && $::env(SLACK_SPEF) ne ""} {
 read_lefs
 load_stage $stage
 set_parasitics
-set_wire_rc -clock -layer M5
 if {$spef ne ""} {
     read_spef $spef
     set parasitics "extracted parasitics of [file normalize $spef]"

@@ -40,10 +40,27 @@ proc write_stage {name} {
 # ----------------------------------------------------------------------------
 set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$flow_root/constraints/lsq_func.sdc"}]
 
+# The kit's wire figures were fitted on smaller designs. Extraction of pass
+# 12's routed database (make layer-rc) gives this block 2 to 35% more
+# capacitance per micron on M2 to M7, and less resistance on M2 to M4, so
+# every stage estimates with the extracted figures. Clock nets take the mean
+# of their own routed wires.
 proc set_parasitics {} {
     source $::platform_dir/setRC.tcl
+    foreach {layer resistance capacitance} {
+        M2 2.971e-2 1.886e-1
+        M3 3.129e-2 1.826e-1
+        M4 1.804e-2 2.236e-1
+        M5 1.899e-2 1.964e-1
+        M6 1.188e-2 2.373e-1
+        M7 1.251e-2 1.738e-1
+    } {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    set_wire_rc -signal -resistance 2.224e-2 -capacitance 2.051e-1
+    set_wire_rc -clock  -resistance 1.805e-2 -capacitance 1.781e-1
     # The kit leaves M8 and M9 without resistance, which stops drop analysis.
-    # Resistance is the extraction rules', capacitance that of M7.
+    # Resistance is the extraction rules', capacitance that of the kit's M7.
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
     set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
