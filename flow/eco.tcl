@@ -31,6 +31,28 @@ if {[info exists ::env(ECO_EXTRACT)]} {
     log_step "extraction of [file tail $odb]"
     exit
 }
+
+# ----------------------------------------------------------------------------
+# Detailed route in a second session
+# ----------------------------------------------------------------------------
+# The router stopped by DRT-1231 after some iterations keeps part of its
+# data, and a later detailed_route in the same session stayed at 3,533
+# markers after 20 iterations in pass 13. Every attempt after a failed one
+# therefore runs in a session of its own, on the written database and
+# guides, and writes the routed database and its marker count.
+if {[info exists ::env(ECO_ROUTE)]} {
+    lassign $::env(ECO_ROUTE) odb guides routed drc_report route_log
+    read_db $odb
+    set_parasitics
+    read_guides $guides
+    tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1]
+    write_db $routed
+    set handle [open $routed.markers w]
+    puts $handle [detailed_route_num_drvs]
+    close $handle
+    log_step "route of [file tail $odb]"
+    exit
+}
 set eco_script [file normalize [info script]]
 proc extract_in_session {odb spef} {
     set ::env(ECO_EXTRACT) [list $odb $spef]
@@ -163,11 +185,29 @@ proc destroy_wires {names} {
 # The router stops after 20 iterations here as in the route stage.
 # The router can stop on a pin without access point (DRT-1231) on a net
 # that the repair did not touch. That net's wire is removed too, and the
-# router runs again.
+# router runs again in a second session. The result is the routed
+# database's file, empty when this session holds the route, and the
+# marker count.
 proc route_changed {route_log drc_report} {
+    set routed $::flow_dir/eco_routed.odb
     for {set attempt 1} {1} {incr attempt} {
-        set command [list detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1]
-        if {![catch {tee -file $route_log $command} message]} break
+        if {$attempt == 1} {
+            set command [list detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1]
+            if {![catch {tee -file $route_log $command} message]} { return [list "" [detailed_route_num_drvs]] }
+        } else {
+            write_db $::flow_dir/eco_unrouted.odb
+            write_guides $::flow_dir/eco_unrouted.guide
+            set ::env(ECO_ROUTE) [list $::flow_dir/eco_unrouted.odb $::flow_dir/eco_unrouted.guide $routed $drc_report $route_log]
+            set failed [catch {exec openroad -no_init -exit $::eco_script >@ stdout 2>@ stderr} message]
+            unset ::env(ECO_ROUTE)
+            if {!$failed} {
+                set handle [open $routed.markers]
+                set markers [string trim [read $handle]]
+                close $handle
+                file delete $::flow_dir/eco_unrouted.odb $::flow_dir/eco_unrouted.guide $routed.markers
+                return [list $routed $markers]
+            }
+        }
         set handle [open $route_log]
         set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
         close $handle
@@ -185,7 +225,6 @@ proc route_changed {route_log drc_report} {
         if {$attempt > 3 || [llength $nets] == 0} { error "eco: detailed route failed: $message" }
         puts "eco: DRT-1231 on $nets, [destroy_wires $nets] wires removed"
     }
-    return [detailed_route_num_drvs]
 }
 
 # Layer adjustments of the global route stage
@@ -289,11 +328,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -end_incremental -congestion_iterations 5 -allow_congestion -resistance_aware -verbose
     log_step "round $round global route, [dict size $changed] changed nets"
     puts "eco: [destroy_wires [dict keys $changed]] wires of changed nets removed"
-    set violations [route_changed $reports/eco_route_$round.log $reports/eco_drc.rpt]
+    lassign [route_changed $reports/eco_route_$round.log $reports/eco_drc.rpt] routed violations
     log_step "round $round detailed route, $violations violations"
     lappend record [list $round $added $resized $moved $marker_count [dict size $changed] $violations]
 
+    # A route of a second session leaves this session's database without
+    # the changed wires, so no later round can start from it
     if {$round == $eco_rounds} break
+    if {$routed ne ""} {
+        puts "eco: round $round routed in a second session, no further round"
+        break
+    }
 
     # Extraction of this round's route
     write_db $flow_dir/eco_round.odb
@@ -321,13 +366,19 @@ if {$violations != 0} {
     puts "WARNING eco: detailed route left $violations violations, see $reports/eco_drc.rpt"
 }
 
-write_stage eco
-
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# Timing of the written database, extracted again
-extract $flow_dir/eco.spef
+# Timing of the written database, extracted again. After a route in a
+# second session this session still holds the same netlist, so it reads
+# that route's extraction.
+if {$routed eq ""} {
+    write_stage eco
+    extract $flow_dir/eco.spef
+} else {
+    file rename -force $routed $flow_dir/eco.odb
+    extract_in_session $flow_dir/eco.odb $flow_dir/eco.spef
+}
 read_parasitics $flow_dir/eco.spef
 write_timing_summary after
 set handle [open $reports/eco_after.txt a]
