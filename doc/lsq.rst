@@ -505,8 +505,12 @@ Gate            Load at 60 ps slew, fF       Flops
 No buffer is placed below a gate. A gate of the RTL that clocks more
 flops, or flops further apart, than one copy can drive is cloned, so that
 each copy drives at most 24 flops within 25 um, and is sized by the table
-above. A copy whose slew at the slow corner is over 75 ps, as a stand-in
-for the typical corner's 60 ps, is sized up. A buffer below each gate
+above. The table ignores the wire, so a copy is then sized up while the
+slew at its slowest register clock pin, estimated at the slow corner, is
+over 62 ps. The typical corner's 60 ps limit is 92 ps at the slow corner
+(the ICGx4's slew ratio of 1.53 at 23 fF), and 62 ps leaves room for the
+48% by which routed gate outputs exceeded their estimates in pass 12 of
+the layout runs. A buffer below each gate
 would put about 75 ps more on the gated branches and break the 80 ps skew
 limit.
 

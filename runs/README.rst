@@ -48,7 +48,11 @@ machine. Pass 11 is the full ``make signoff`` of ``route.rst`` section
 Pass 12a is pass 11's flow with the scan stitch that knows a synchronizer
 by its register name, stopped after global route to move the west output
 registers to their pins; pass 12 is the full ``make signoff`` with that
-move and the ECO in rounds (``route.rst`` section 15).
+move and the ECO in rounds (``route.rst`` section 15). Pass 13 is the
+full ``make signoff`` with the wire estimates calibrated to pass 12's
+extraction and the clock gate copies sized at their register clock pins
+(``route.rst`` section 16); it was stopped after its ECO stage, whose
+route had not converged.
 Slack is at the slow corner (SS) for
 setup and at the fast corner (FF) for hold, with the parasitics of the
 stage: placement estimates up to the clock tree, global route estimates at
@@ -134,6 +138,11 @@ pass 12, grt       global route    -11.2      -0.011     +15.0      0         no
 pass 12, route     detailed, 15th  -160.4     -35.8      +9.5       0         33       16,128
 pass 12, eco       ECO route       -68.9      -4.39      +10.0      0         3        16,242
 pass 12, final     GDS, sign-off   -68.9      -4.35      +10.0      0         3        16,242
+pass 13, place     placement       -179.6     -44.2      not run    not run   not run  15,381
+pass 13, cts       clock tree      -7.0       -0.037     +11.7      not run   not run  16,334
+pass 13, grt       global route    -1.7       -0.0043    +15.0      0         not run  16,364
+pass 13, route     detailed, 15th  -87.0      -8.91      -6.8       0         68       16,364
+pass 13, eco       ECO route       -90.7      -5.48      +5.4       0         3,533    16,487
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records

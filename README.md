@@ -18,8 +18,20 @@ fwd2 from west to east, under the pins of their ports.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not declared. Pass
-12 is `make signoff` from a clean clone of commit `6b9ed2a` with an empty
+The design is **not signed off**, and release 1.0 is not declared. The
+latest run, pass 13, is `make signoff` from a clean clone of commit
+`a560696` with an empty build folder, on 12 threads (`runs/route.rst`
+section 16). It estimates wires with the resistance and capacitance
+extracted per layer from pass 12's routed database, and sizes clock gate
+copies on the slew at their register clock pins. Setup on its routed
+database improved from -160.4 ps to -87.0 ps, but its ECO stage's route
+stopped twice on a pin without access point and, started again in the
+same session, ended with 3,533 markers, so the run was stopped before
+the final stage. Router attempts after such a stop now run in a session
+of their own (commit `57245cc`). Pass 13 has no sign-off run, so the
+table below keeps the figures of pass 12, the last run signed off.
+
+Pass 12 is `make signoff` from a clean clone of commit `6b9ed2a` with an empty
 build folder, on 12 threads with `--record` (`runs/route.rst` section
 15). It was stopped after global route to move the west output
 registers (commit `42cda7c`), and again in the second round of its ECO
@@ -73,7 +85,9 @@ section 15:
   signal and a rail via stack on M3; one of them is the one LVS short.
 - Electrical: 22 pins over 320 ps of slew at SS (worst 383 ps).
 - Clocks: the clock slew at TT is 62.7 ps against 60 ps at 17 load
-  address registers behind one clock gate copy with no buffer.
+  address registers behind one clock gate copy with no buffer (pass 12).
+  The clock tree stage now sizes each copy on its slowest register clock
+  pin against 62 ps at SS; sign-off has not yet judged that change.
 - The core clock insertion of 345.2 ps meets the 350 ps limit but not
   the project's 335 ps margin for later ECOs (pass 11: 339.0 ps).
 - Size: the first plan counted about 51,000 cells. The trial synthesis at
@@ -86,8 +100,8 @@ section 15:
   of the four-bank ID-to-entry map that the requirements describe.
   Nothing changes at the ports, but the departure awaits the owner's
   acceptance (`doc/lsq.rst` section 2.8, `doc/design_review.rst` section 3).
-- Release 1.0 is not declared: the clock slew miss is new in pass 12 and
-  has had no attempt yet.
+- Release 1.0 is not declared: the clock slew miss of pass 12 has had one
+  attempt, in pass 13, which has not reached sign-off.
 
 Weaknesses known and left as they are:
 
@@ -111,9 +125,9 @@ Weaknesses known and left as they are:
   (`doc/integration.rst`).
 - The drc check read 60 of the die's 297 windows in pass 12; the others
   were not checked.
-- The flow's layer capacitances come from the platform, and the routed
-  wires of this block carry more (`runs/route.rst` section 15), so every
-  repair before the ECO stage sees too little wire delay.
+- The flow's wire figures are calibrated to pass 12's extraction (`make
+  layer-rc`); in pass 13 the routed database still read 85 ps worse than
+  global route (`runs/route.rst` section 16).
 - The VDD drop of 2.99% leaves 0.01% of the 3% limit; its worst point is
   at the input buffers of the north-west corner.
 - CI's floorplan and scan check runs on the globally placed database, so
@@ -184,6 +198,7 @@ The project needs the tools below, as installed on the build machine.
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages, each saved under `build/flow/`; `gpl` is global placement with the write taps and scan stitching, `place` adds the port buffers, repair and legalization |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make views`, `make signoff` | the later stages, the hand-off views and the full sign-off run; the ECO stage runs one repair round, and `ECO_ROUNDS=N` asks for more, each routed and extracted before the next |
 | `make check-views` | the abstract and the SS and FF timing models held to the final database, after their bad cases |
+| `make layer-rc` | the extracted resistance and capacitance per layer of the routed database, in `build/flow/reports/layer_rc.txt`, from which `flow/setup.tcl` takes its wire figures |
 | `make interface-slack` | setup and hold slack of each interface against its budget at SS and FF, with the hold margin left to the top, in `build/flow/reports/interface_slack_SS.txt` and `_FF.txt` |
 
 `build/` is a scratch folder and may be a link to a cache folder. Each
