@@ -314,21 +314,22 @@ log_step "local trees"
 # ----------------------------------------------------------------------------
 # Clock gate sizes
 # ----------------------------------------------------------------------------
+# Largest value of a timing property over the pins that an output drives
+proc sink_worst {inst output property} {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin $property])}]
+    }
+    return $worst
+}
+
 # The size table assumes short wires. A copy whose slowest register clock
 # pin is over gate_slew_ps at the slow corner moves up a size, which is
 # checked again. The register pins are judged, not the gate's output, since
 # sign-off reads the slew after the wire. This waits for the tree, since
 # before it the gates see the slew of the bare clock net.
-proc sink_slew {gate} {
-    set worst 0.0
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
-    }
-    return $worst
-}
-
 read_constraints 1
 estimate_parasitics -placement
 set gate_masters [lmap size {x1 x2 x3 x4 x5 x6p67DC x8DC} { set size ICG${size}_ASAP7_75t_L }]
@@ -336,7 +337,7 @@ for {set round 0} {$round < 6} {incr round} {
     set resized 0
     set largest 0
     foreach inst $clock_gates {
-        if {[sink_slew $inst] <= $gate_slew_ps} continue
+        if {[sink_worst $inst GCLK slew_max_rise] <= $gate_slew_ps} continue
         set index [lsearch -exact $gate_masters [[$inst getMaster] getName]]
         if {$index + 1 >= [llength $gate_masters]} {
             incr largest
@@ -517,13 +518,7 @@ foreach {level groups} [list branch $branches leaf $leaves] {
 # arrive after the balance target moves its buffer one level up its branch,
 # towards the trunk end, until it is on time.
 proc macro_arrival {buffer} {
-    set arrival 0.0
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
-    }
-    return $arrival
+    sink_worst $buffer Y arrival_max_rise
 }
 
 for {set round 0} {$round < 4} {incr round} {
