@@ -52,7 +52,8 @@ move and the ECO in rounds (``route.rst`` section 15). Pass 13 is the
 full ``make signoff`` with the wire estimates calibrated to pass 12's
 extraction and the clock gate copies sized at their register clock pins
 (``route.rst`` section 16); it was stopped after its ECO stage, whose
-route had not converged.
+route had not converged. Pass 13b is pass 13's routed database through
+the ECO stage of commit ``57245cc``, with no sign-off run.
 Slack is at the slow corner (SS) for
 setup and at the fast corner (FF) for hold, with the parasitics of the
 stage: placement estimates up to the clock tree, global route estimates at
@@ -143,6 +144,7 @@ pass 13, cts       clock tree      -7.0       -0.037     +11.7      not run   no
 pass 13, grt       global route    -1.7       -0.0043    +15.0      0         not run  16,364
 pass 13, route     detailed, 15th  -87.0      -8.91      -6.8       0         68       16,364
 pass 13, eco       ECO route       -90.7      -5.48      +5.4       0         3,533    16,487
+pass 13b, eco      ECO route       -75.4      -6.91      +8.0       0         28       16,487
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records

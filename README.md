@@ -28,8 +28,13 @@ database improved from -160.4 ps to -87.0 ps, but its ECO stage's route
 stopped twice on a pin without access point and, started again in the
 same session, ended with 3,533 markers, so the run was stopped before
 the final stage. Router attempts after such a stop now run in a session
-of their own (commit `57245cc`). Pass 13 has no sign-off run, so the
-table below keeps the figures of pass 12, the last run signed off.
+of their own (commit `57245cc`). With that ECO stage on the same routed
+database (pass 13b) the route converged to 28 markers, and setup reads
+-75.4 ps (TNS -6.91 ns) at the output `flush_payload_o[1]`, hold +8.0
+ps at FF, and 62 slew violators at SS, all worse than pass 12. Pass 13
+and 13b have no sign-off run, so the table below keeps the figures of
+pass 12, the last run signed off, and the clock slew change is not yet
+judged.
 
 Pass 12 is `make signoff` from a clean clone of commit `6b9ed2a` with an empty
 build folder, on 12 threads with `--record` (`runs/route.rst` section
