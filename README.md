@@ -33,8 +33,9 @@ database (pass 13b) the route converged to 28 markers, and setup reads
 -75.4 ps (TNS -6.91 ns) at the output `flush_payload_o[1]`, hold +8.0
 ps at FF, and 62 slew violators at SS, all worse than pass 12. Pass 13
 and 13b have no sign-off run, so the table below keeps the figures of
-pass 12, the last run signed off, and the clock slew change is not yet
-judged.
+pass 12, the last run signed off. Sign-off's clocks check alone
+(`signoff run --only clocks`) passed on pass 13b's final database, 16 of
+16 items, so the clock slew change meets sign-off's 60 ps at TT there.
 
 Pass 12 is `make signoff` from a clean clone of commit `6b9ed2a` with an empty
 build folder, on 12 threads with `--record` (`runs/route.rst` section
@@ -92,7 +93,8 @@ section 15:
 - Clocks: the clock slew at TT is 62.7 ps against 60 ps at 17 load
   address registers behind one clock gate copy with no buffer (pass 12).
   The clock tree stage now sizes each copy on its slowest register clock
-  pin against 62 ps at SS; sign-off has not yet judged that change.
+  pin against 62 ps at SS, and sign-off's clocks check alone passed on
+  pass 13b; the row stays until a whole sign-off run passes it.
 - The core clock insertion of 345.2 ps meets the 350 ps limit but not
   the project's 335 ps margin for later ECOs (pass 11: 339.0 ps).
 - Size: the first plan counted about 51,000 cells. The trial synthesis at
@@ -105,8 +107,8 @@ section 15:
   of the four-bank ID-to-entry map that the requirements describe.
   Nothing changes at the ports, but the departure awaits the owner's
   acceptance (`doc/lsq.rst` section 2.8, `doc/design_review.rst` section 3).
-- Release 1.0 is not declared: the clock slew miss of pass 12 has had one
-  attempt, in pass 13, which has not reached sign-off.
+- Release 1.0 is not declared: the clock slew fix passed sign-off's
+  clocks check on pass 13b, but no whole `make signoff` has run with it.
 
 Weaknesses known and left as they are:
 
