@@ -22,6 +22,10 @@ extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -max_res 0
 # ----------------------------------------------------------------------------
 # Sums by net type and layer
 # ----------------------------------------------------------------------------
+# Cut resistance is summed under its own row and also in the net type's
+# total, so that the total gives resistance per micron of wire with the
+# cuts that the wire needs. Placement estimates have no cuts, and in pass 13
+# cuts carried about half of the extracted resistance.
 set sums {}
 foreach net [[ord::get_db_block] getNets] {
     set type [$net getSigType]
@@ -30,9 +34,13 @@ foreach net [[ord::get_db_block] getNets] {
     if {$wire eq "NULL"} continue
     foreach rseg [$net getRSegs] {
         set shape [$wire getShape [$rseg getShapeId]]
-        if {![$shape isSegment]} continue
-        set layer  [[$shape getTechLayer] getName]
-        set length [ord::dbu_to_microns [expr {max([$shape getDX], [$shape getDY])}]]
+        if {[$shape isSegment]} {
+            set layer  [[$shape getTechLayer] getName]
+            set length [ord::dbu_to_microns [expr {max([$shape getDX], [$shape getDY])}]]
+        } else {
+            set layer  cuts
+            set length 0.0
+        }
         foreach key [list "$type $layer" "$type all"] {
             if {![dict exists $sums $key]} { dict set sums $key {0.0 0.0 0.0} }
             lassign [dict get $sums $key] total_length total_resistance total_capacitance
@@ -50,10 +58,15 @@ if {[dict size $sums] == 0} { error "layer_rc: no routed segments in the databas
 # Units of set_layer_rc: kilohm and femtofarad per micron
 file mkdir $flow_dir/reports
 set handle [open $flow_dir/reports/layer_rc.txt w]
-puts $handle [format "%-7s %-5s %12s %14s %14s" type layer length_um kohm_per_um ff_per_um]
+puts $handle [format "%-7s %-5s %12s %14s %14s %14s" type layer length_um kohm kohm_per_um ff_per_um]
 foreach key [lsort [dict keys $sums]] {
     lassign [dict get $sums $key] total_length total_resistance total_capacitance
-    puts $handle [format "%-7s %-5s %12.1f %14.4e %14.4e" {*}$key $total_length \
-        [expr {$total_resistance / $total_length / 1000.0}] [expr {$total_capacitance / $total_length}]]
+    set kohm [expr {$total_resistance / 1000.0}]
+    if {$total_length > 0} {
+        puts $handle [format "%-7s %-5s %12.1f %14.1f %14.4e %14.4e" {*}$key $total_length $kohm \
+            [expr {$kohm / $total_length}] [expr {$total_capacitance / $total_length}]]
+    } else {
+        puts $handle [format "%-7s %-5s %12s %14.1f %14s %14s" {*}$key - $kohm - -]
+    }
 }
 close $handle

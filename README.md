@@ -134,7 +134,10 @@ Weaknesses known and left as they are:
   were not checked.
 - The flow's wire figures are calibrated to pass 12's extraction (`make
   layer-rc`); in pass 13 the routed database still read 85 ps worse than
-  global route (`runs/route.rst` section 16).
+  global route (`runs/route.rst` section 16). Their signal and clock
+  resistance leaves out the cuts, which carry about half of the extracted
+  resistance, so placement estimates read the worst endpoints 62 ps
+  better than extraction on average (section 17).
 - The VDD drop of 2.99% leaves 0.01% of the 3% limit; its worst point is
   at the input buffers of the north-west corner.
 - CI's floorplan and scan check runs on the globally placed database, so
