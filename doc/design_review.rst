@@ -104,14 +104,15 @@ S5    A load could retire before the flush      high      The reorder buffer pas
 ====  ========================================  ========  ============================================  ========================
 
 The clock checks of R9 need a built clock tree, so they run from the first
-full layout pass onwards. In pass 11 (the run table of the layout runs)
-sign-off's clocks check, which holds the clock slew, passed. In pass 12 it
-failed at TT: 17 load address registers behind one gate copy, an ICGx4
-that drives 23 registers with no buffer, see 62.7 ps of clock slew against
-60 ps, so R9's sizing of each gate to its load is not yet met there. The
-clock report of pass 12 gave 69.0 ps of core clock skew. Every other case
-is covered before layout, and the testbench runs named above passed in
-pass 12's sign-off run.
+full layout pass onwards. In pass 12 sign-off's clocks check, which holds
+the clock slew, failed at TT: 17 load address registers behind one gate
+copy, an ICGx4 that drives 23 registers with no buffer, saw 62.7 ps
+against 60 ps. The clock tree stage now sizes each gate copy on the slew
+at its slowest register clock pin, and in pass 14, the release run, the
+clocks check passed with 56.1 ps at most. The clock report of pass 14
+gave 75.6 ps of core clock skew. Every other case is covered before
+layout, and the testbench runs named above passed in pass 14's sign-off
+run.
 
 3 Review of the ID lookup change
 ================================

@@ -53,7 +53,12 @@ full ``make signoff`` with the wire estimates calibrated to pass 12's
 extraction and the clock gate copies sized at their register clock pins
 (``route.rst`` section 16); it was stopped after its ECO stage, whose
 route had not converged. Pass 13b is pass 13's routed database through
-the ECO stage of commit ``57245cc``, with no sign-off run.
+the ECO stage of commit ``57245cc``, with no sign-off run. Pass 14 is
+the full ``make signoff`` of commit ``0c35e0d``, release 1.0, which
+repeats pass 13 and 13b stage by stage (``route.rst`` section 18). E2 is
+the flow of pass 14 with placement estimates that count the cut
+resistance (``route.rst`` section 17), on 3 threads, stopped after
+global route.
 Slack is at the slow corner (SS) for
 setup and at the fast corner (FF) for hold, with the parasitics of the
 stage: placement estimates up to the clock tree, global route estimates at
@@ -145,6 +150,15 @@ pass 13, grt       global route    -1.7       -0.0043    +15.0      0         no
 pass 13, route     detailed, 15th  -87.0      -8.91      -6.8       0         68       16,364
 pass 13, eco       ECO route       -90.7      -5.48      +5.4       0         3,533    16,487
 pass 13b, eco      ECO route       -75.4      -6.91      +8.0       0         28       16,487
+pass 14, place     placement       -179.6     -44.2      not run    not run   not run  15,381
+pass 14, cts       clock tree      -7.0       -0.037     +11.7      not run   not run  16,334
+pass 14, grt       global route    -1.7       -0.0043    +15.0      0         not run  16,364
+pass 14, route     detailed, 15th  -87.0      -8.91      -6.8       0         68       16,364
+pass 14, eco       ECO route       -75.4      -6.91      +8.0       0         28       16,487
+pass 14, final     GDS, sign-off   -73.2      -6.91      +7.0       0         28       16,487
+E2, place          placement       -255.6     -105.6     not run    not run   not run  see E2 grt
+E2, cts            clock tree      -134.3     -36.6      -10.6      not run   not run  see E2 grt
+E2, grt            global route    -2.1       -0.0039    +13.2      0         not run  17,030
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records
@@ -161,8 +175,8 @@ Record                    Content
 ``cts.rst``               trunk, gate taps, split clock gates, macro clocks
 ``route.rst``             global and detailed routing, dead drivers, GDS,
                           the doubled M4 track grid, the full passes 11
-                          and 12, the west output registers and the ECO
-                          in rounds
+                          to 14, the west output registers, the ECO in
+                          rounds and the cut resistance of the estimates
 ``equivalence.rst``       dead tie buffers on the scan outputs
 ``congestion.rst``        global route overflow, placement density, pin
                           order, padding and synthesis buffer trials, the
