@@ -53,6 +53,17 @@ if {[info exists ::env(ECO_ROUTE)]} {
     log_step "route of [file tail $odb]"
     exit
 }
+# ----------------------------------------------------------------------------
+# Later rounds in a session of their own
+# ----------------------------------------------------------------------------
+# A round routed in a second session leaves this session without that
+# route's wires, and a session cannot read a second database. The next round
+# then starts in a new session from the routed database, and the record so
+# far goes with it in a state file. ECO_RESUME holds the database and the
+# round.
+set resume [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : ""}]
+set state_file $flow_dir/eco_state.tcl
+
 set eco_script [file normalize [info script]]
 proc extract_in_session {odb spef} {
     set ::env(ECO_EXTRACT) [list $odb $spef]
@@ -60,7 +71,7 @@ proc extract_in_session {odb spef} {
     unset ::env(ECO_EXTRACT)
 }
 set route_spef $flow_dir/eco_route.spef
-extract_in_session $flow_dir/route.odb $route_spef
+if {$resume eq ""} { extract_in_session $flow_dir/route.odb $route_spef }
 
 # ----------------------------------------------------------------------------
 # Timing before repair
@@ -115,7 +126,11 @@ proc write_timing_summary {name} {
     report_checks -path_delay min -group_path_count 5 -digits 1 > $::reports/eco_${name}_hold_paths.txt
 }
 
-load_stage route
+if {$resume eq ""} {
+    load_stage route
+} else {
+    read_db [lindex $resume 0]
+}
 set_parasitics
 read_constraints 1
 set block [ord::get_db_block]
@@ -127,9 +142,11 @@ proc annotate {spef} {
     estimate_parasitics -placement
     read_parasitics $spef
 }
-annotate $route_spef
-write_timing_summary before
-log_step "timing before repair"
+if {$resume eq ""} {
+    annotate $route_spef
+    write_timing_summary before
+    log_step "timing before repair"
+}
 
 # ----------------------------------------------------------------------------
 # Repair rounds
@@ -149,6 +166,12 @@ proc signal_nets {} {
 
 # The tool's summary lines go to the repair record
 set repair_lines {}
+set record {}
+set first_round 1
+if {$resume ne ""} {
+    source $state_file
+    set first_round [lindex $resume 1]
+}
 proc run_repair {name command} {
     tee -variable output $command
     foreach line [split $output \n] {
@@ -238,13 +261,26 @@ foreach {layer adjustment} {M2 0.30 M3 0.25 M4 0.10 M5 0.10 M6 0.05 M7 0.05} {
 # what the extraction still shows. The rounds stop once the extraction
 # shows no setup, hold, slew or capacitance miss.
 #
-# One round is the default. In pass 12 the first iteration of the second
-# round's route left 13,340 markers for its 512 changed nets, where the
-# first round had ended at 3, and the round was stopped. ECO_ROUNDS asks
-# for more.
-set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
-set record {}
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+# Two rounds are the default. After one round, passes 14 to 16 still
+# showed 11 to 62 slew misses at SS on nets that the round had judged on
+# placement estimates. ECO_ROUNDS sets another count.
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set routed ""
+for {set round $first_round} {$round <= $eco_rounds} {incr round} {
+    # Extraction of the last round's route. A resumed session read that
+    # route from eco_round.odb, so its first round writes nothing.
+    if {$round > 1} {
+        if {$resume eq "" || $round > $first_round} { write_db $flow_dir/eco_round.odb }
+        extract_in_session $flow_dir/eco_round.odb $flow_dir/eco_round.spef
+        annotate $flow_dir/eco_round.spef
+        write_timing_summary round[expr {$round - 1}]
+        set misses [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
+                          || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+        log_step [format "round %d extracted, setup %.1f ps, hold %.1f ps" [expr {$round - 1}] \
+            [sta::worst_slack -max] [sta::worst_slack -min]]
+        if {!$misses} break
+    }
+
     set cells_before {}
     foreach inst [$block getInsts] {
         dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -332,25 +368,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     log_step "round $round detailed route, $violations violations"
     lappend record [list $round $added $resized $moved $marker_count [dict size $changed] $violations]
 
-    # A route of a second session leaves this session's database without
-    # the changed wires, so no later round can start from it
-    if {$round == $eco_rounds} break
-    if {$routed ne ""} {
-        puts "eco: round $round routed in a second session, no further round"
-        break
+    # Hand-over to a new session, which writes the stage's results
+    if {$round < $eco_rounds && $routed ne ""} {
+        file rename -force $routed $flow_dir/eco_round.odb
+        set handle [open $state_file w]
+        foreach name {record repair_lines violations} { puts $handle [list set $name [set $name]] }
+        close $handle
+        puts "eco: round $round routed in a second session, round [expr {$round + 1}] starts in a new session"
+        set ::env(ECO_RESUME) [list $flow_dir/eco_round.odb [expr {$round + 1}]]
+        exec openroad -no_init -exit $eco_script >@ stdout 2>@ stderr
+        exit
     }
-
-    # Extraction of this round's route
-    write_db $flow_dir/eco_round.odb
-    extract_in_session $flow_dir/eco_round.odb $flow_dir/eco_round.spef
-    annotate $flow_dir/eco_round.spef
-    write_timing_summary round$round
-    set misses [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
-                      || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
-    log_step [format "round %d extracted, setup %.1f ps, hold %.1f ps" $round [sta::worst_slack -max] [sta::worst_slack -min]]
-    if {!$misses} break
 }
-file delete $flow_dir/eco_round.odb $flow_dir/eco_round.spef
+file delete $flow_dir/eco_round.odb $flow_dir/eco_round.spef $state_file
 
 set handle [open $reports/eco_repair.txt w]
 puts $handle "round  added  resized  moved  marker nets  changed nets  route violations"
