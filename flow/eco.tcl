@@ -261,10 +261,10 @@ foreach {layer adjustment} {M2 0.30 M3 0.25 M4 0.10 M5 0.10 M6 0.05 M7 0.05} {
 # what the extraction still shows. The rounds stop once the extraction
 # shows no setup, hold, slew or capacitance miss.
 #
-# Two rounds are the default. After one round, passes 14 to 16 still
-# showed 11 to 62 slew misses at SS on nets that the round had judged on
-# placement estimates. ECO_ROUNDS sets another count.
-set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+# Up to three rounds are the default. After one round, passes 14 to 16
+# still showed 11 to 62 slew misses at SS on nets that the round had
+# judged on placement estimates. ECO_ROUNDS sets another count.
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set routed ""
 for {set round $first_round} {$round <= $eco_rounds} {incr round} {
     # Extraction of the last round's route. A resumed session read that
@@ -297,6 +297,12 @@ for {set round $first_round} {$round <= $eco_rounds} {incr round} {
     run_repair "$round repair_design" [list repair_design -slew_margin 10 -cap_margin 10]
     run_repair "$round setup" [list repair_timing -setup -setup_margin 0 -max_passes $setup_passes -repair_tns 100 \
         -skip_last_gasp -skip_buffer_removal]
+
+    # Setup repair sizes cells up without checking the nets that drive
+    # them. In pass 16 it took two scan successors of u_lq.bound_addr_q[66]
+    # and [75] to SDFHx2, and their QN nets rose from 287 and 302 ps to 329
+    # and 336 ps. A second design repair takes such nets back under the limit.
+    run_repair "$round repair_design after setup" [list repair_design -slew_margin 10 -cap_margin 10]
     run_repair "$round hold" [list repair_timing -hold -hold_margin $hold_margin]
 
     # Every other placed cell is locked, so legalization moves only the
