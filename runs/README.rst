@@ -72,6 +72,9 @@ Pass 16 is the full ``make signoff`` of commit ``1e4bef0``, whose clock
 tree stage is T2's (``route.rst`` section 21).
 Pass 16, eco x2 is its ECO stage run again with ``ECO_ROUNDS=2``, which
 ended after its first round (``route.rst`` section 21).
+E3 is pass 16's ECO database taken on by a second ECO round of commit
+``aad7cbd`` in a resumed session, on 3 threads, with the final stage and
+sign-off after it (``route.rst`` section 22).
 Slack is at the slow corner (SS) for
 setup and at the fast corner (FF) for hold, with the parasitics of the
 stage: placement estimates up to the clock tree, global route estimates at
@@ -187,6 +190,8 @@ pass 16, route     detailed, 14th  -16.8      -0.077     -0.3       0         60
 pass 16, eco       ECO route       +1.4       0.0        +11.8      0         0        16,654
 pass 16, final     GDS, sign-off   +1.4       0.0        +11.8      0         0        16,654
 pass 16, eco x2    ECO route       +1.4       0.0        +11.8      0         0        16,654
+E3, eco            ECO round 2     +1.4       0.0        +15.0      0         0        16,657
+E3, final          GDS, sign-off   +1.4       0.0        +14.4      0         0        16,657
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records
@@ -203,8 +208,9 @@ Record                    Content
 ``cts.rst``               trunk, gate taps, split clock gates, macro clocks
 ``route.rst``             global and detailed routing, dead drivers, GDS,
                           the doubled M4 track grid, the full passes 11
-                          to 14, the west output registers, the ECO in
-                          rounds and the cut resistance of the estimates
+                          to 16, the west output registers, the ECO in
+                          rounds, the cut resistance of the estimates
+                          and the rounds after a second router session
 ``equivalence.rst``       dead tie buffers on the scan outputs
 ``congestion.rst``        global route overflow, placement density, pin
                           order, padding and synthesis buffer trials, the

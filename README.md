@@ -21,23 +21,27 @@ fwd2 from west to east, under the pins of their ports.
 **The block is not signed off.** The latest full run is pass 16, `make
 signoff` from a clean clone of commit `1e4bef0` with an empty build
 folder, on 12 threads with `--record` (`runs/route.rst` section 21).
-Main's flow is that of pass 16. Sign-off ended `SIGNOFF FAIL`: 23
-checks passed, electrical is open (11 pins over the slew limit at SS),
-and routing, ir and lvs failed only because their pending rows had
-nothing left under them (the rows are now removed). Of the block's own
-checks, targets, the clock report and the four-state simulation passed.
-The scan shift check failed in that run because its clock gate models
-lacked the SLVT gate that the ECO stage's repair had chosen; with the
-models completed (`tests/scan/asap7_clock_gates.v`) it
-passes on pass 16's netlist, and its bad case fails as it must. With
-the present `signoff/pending`, a partial sign-off of pass 16's database
-(`--only routing,ir,lvs,electrical`) passed routing, ir and lvs and left
-electrical open.
+Sign-off ended `SIGNOFF FAIL` with electrical open (11 pins over the
+slew limit at SS), and the block's own checks passed once the scan
+shift models were completed.
+
+Main's ECO stage (commit `aad7cbd`) differs from pass 16's: a second
+design repair follows each round's setup repair, up to three rounds run,
+and a round whose route needed a second router session hands the next
+round to a new session (`runs/route.rst` section 22). Trial E3 ran one
+more round of this stage on pass 16's ECO database; its sign-off ended
+`SIGNOFF FAIL` with 27 checks passed and electrical failing only on its
+pending row, with no slew or capacitance pin over its limit. The row is
+removed and `signoff/pending` is empty; a partial sign-off of E3's
+database (`--only electrical`) passed. The block's own checks all passed
+on E3. E3 is not a clean run, since its first ECO round is pass 16's, so
+the block is signed off only when `make signoff` of main from a clean
+checkout gives `SIGNOFF PASS`; that run has not been recorded yet.
 
 **Release 1.1 is the commit whose log message begins "Release 1.1"**,
 the first to carry this paragraph. Its flow is that of pass 16 (commit
-`1e4bef0`), with the scan shift models completed and the pending list
-above. Its views are built from a checkout with `make signoff` followed
+`1e4bef0`), with the scan shift models completed and the pending row of
+electrical. Its views are built from a checkout with `make signoff` followed
 by `make views check-views interface-slack` (about 20 minutes on 4
 threads): the GDS that sign-off judged, the netlist with and without
 supply pins, the SDC of both modes, the SPEF, the LEF abstract and the
@@ -70,19 +74,15 @@ Closed:
   clock-domain crossings, DRC on the windows read, equivalence,
   structure, size, placement, macros, grid, power, corners, parasitics
   and the goals.
+- On E3: slew and capacitance at every corner in both modes (worst slew
+  288.0 ps at SS against 320).
 - The hand-off views of release 1.1 and their own check.
 
-Open, with its figure and cause in `signoff/pending` and
-`runs/route.rst` section 21:
+Open:
 
-- Electrical: 11 pins over 320 ps of slew at SS (worst 335.8 ps), none
-  at TT or FF. They lie on two nets that SDFHx1 flops
-  (`u_lq.bound_addr_q[75]` and `[66]`) drive from their QN outputs to an
-  inverter 70 um away; the ECO stage's single repair round left them.
-  Pass 15 missed on the same pin. A run of the ECO stage with
-  `ECO_ROUNDS=2` on pass 16's routed database ended after its first
-  round, because that round's route needed a second session, from which
-  the stage starts no further round (`runs/route.rst` section 21).
+- Sign-off of a clean full run with main's ECO stage. On E3 every
+  sign-off check and every own check passed but for the pending row that
+  the slew misses of pass 16 had left (`runs/route.rst` section 22).
 - Size: the first plan counted about 51,000 cells. The trial synthesis at
   `LQ_ENTRIES` = 32, the smallest load queue that the architects accept,
   gives about 86,500 cells synthesized and about 100,000 placed with the
@@ -166,7 +166,7 @@ estimates.
 | clock slew | sign-off's 60 ps at TT | 46.2 ps | pass 16 | yes |
 | hold buffers | < 10% of cell area | 6,999 buffers, 3.4% | pass 16 `check_targets` | yes |
 | static IR drop | <= 3% per rail at 1.5 mW a macro | VDD 2.26% (15.8 mV), VSS 2.50% (17.5 mV) | pass 16 | yes |
-| slew, capacitance | the kit's limits | 11 slew misses at SS (worst 335.8 ps), none at TT or FF; no capacitance misses | pass 16 | no |
+| slew, capacitance | the kit's limits | no pin over either limit at any corner (worst slew 288.0 ps at SS); pass 16 had 11 slew misses at SS (worst 335.8 ps) | E3 | yes, on E3 |
 | DRC, LVS | clean | no deck markers on 60 windows; no short or open; no router marker | pass 16 | yes |
 | global route overflow | 0 before detailed routing | 0 | pass 16 | yes |
 | clock-domain crossings | every crossing through a synchronizer | every crossing passes | pass 16 | yes |
@@ -201,7 +201,7 @@ The project needs the tools below, as installed on the build machine.
 | `make contract` | repeats runs of the last bench built with a broken stimulus (`+bad`), each of which must stop on its contract assertion |
 | `make model` | both Murphi models, with `model/run.sh --switches` for the counterexamples |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages, each saved under `build/flow/`; `gpl` is global placement with the write taps and scan stitching, `place` adds the port buffers, repair and legalization |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make views`, `make signoff` | the later stages, the hand-off views and the full sign-off run; the ECO stage runs one repair round, and `ECO_ROUNDS=N` asks for more, each routed and extracted before the next |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make views`, `make signoff` | the later stages, the hand-off views and the full sign-off run; the ECO stage runs up to three repair rounds, each routed and extracted before the next, and stops after the first whose extraction shows no miss (`ECO_ROUNDS=N` sets another count) |
 | `make check-views` | the abstract and the SS and FF timing models held to the final database, after their bad cases |
 | `make layer-rc` | the extracted resistance and capacitance per layer of the routed database, in `build/flow/reports/layer_rc.txt`, from which `flow/setup.tcl` takes its wire figures |
 | `make estimate-error` | the mean difference between the flow's estimates and the ECO stage's extraction of the routed database, for the slack of the 400 worst endpoints on global route estimates and the clock arrival at every register and macro clock pin on placement estimates, in `build/flow/reports/estimate_error.txt` |
