@@ -32,11 +32,12 @@ round to a new session (`runs/route.rst` section 22). Trial E3 ran one
 more round of this stage on pass 16's ECO database; its sign-off ended
 `SIGNOFF FAIL` with 27 checks passed and electrical failing only on its
 pending row, with no slew or capacitance pin over its limit. The row is
-removed and `signoff/pending` is empty; a partial sign-off of E3's
-database (`--only electrical`) passed. The block's own checks all passed
-on E3. E3 is not a clean run, since its first ECO round is pass 16's, so
-the block is signed off only when `make signoff` of main from a clean
-checkout gives `SIGNOFF PASS`; that run has not been recorded yet.
+removed, and with it `signoff/pending`, which held no other row; a
+partial sign-off of E3's database (`--only electrical`) passed. The
+block's own checks all passed on E3. E3 is not a clean run, since its
+first ECO round is pass 16's, so the block is signed off only when `make
+signoff` of main from a clean checkout gives `SIGNOFF PASS`; that run
+has not been recorded yet.
 
 **Release 1.1 is the commit whose log message begins "Release 1.1"**,
 the first to carry this paragraph. Its flow is that of pass 16 (commit
