@@ -262,8 +262,11 @@ foreach {layer adjustment} {M2 0.30 M3 0.25 M4 0.10 M5 0.10 M6 0.05 M7 0.05} {
 # shows no setup, hold, slew or capacitance miss.
 #
 # Up to three rounds are the default. After one round, passes 14 to 16
-# still showed 11 to 62 slew misses at SS on nets that the round had
-# judged on placement estimates. ECO_ROUNDS sets another count.
+# still showed 11 to 62 slew misses at SS. In pass 16 the design repair
+# sized two scan successors of u_lq.bound_addr_q[66] and [75] up to
+# SDFHx2, and the QN nets that drive them, judged from then on by a
+# placement estimate, rose from 287 and 302 ps to 329 and 336 ps once
+# routed. ECO_ROUNDS sets another count.
 set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set routed ""
 for {set round $first_round} {$round <= $eco_rounds} {incr round} {
@@ -298,10 +301,8 @@ for {set round $first_round} {$round <= $eco_rounds} {incr round} {
     run_repair "$round setup" [list repair_timing -setup -setup_margin 0 -max_passes $setup_passes -repair_tns 100 \
         -skip_last_gasp -skip_buffer_removal]
 
-    # Setup repair sizes cells up without checking the nets that drive
-    # them. In pass 16 it took two scan successors of u_lq.bound_addr_q[66]
-    # and [75] to SDFHx2, and their QN nets rose from 287 and 302 ps to 329
-    # and 336 ps. A second design repair takes such nets back under the limit.
+    # Setup repair can size a cell up, which loads the net that drives it,
+    # so a second design repair follows it
     run_repair "$round repair_design after setup" [list repair_design -slew_margin 10 -cap_margin 10]
     run_repair "$round hold" [list repair_timing -hold -hold_margin $hold_margin]
 
