@@ -75,6 +75,8 @@ ended after its first round (``route.rst`` section 21).
 E3 is pass 16's ECO database taken on by a second ECO round of commit
 ``aad7cbd`` in a resumed session, on 3 threads, with the final stage and
 sign-off after it (``route.rst`` section 22).
+Pass 17 is the full ``make signoff`` of commit ``aad7cbd``, whose ECO
+stage takes a second round (``route.rst`` section 23).
 Slack is at the slow corner (SS) for
 setup and at the fast corner (FF) for hold, with the parasitics of the
 stage: placement estimates up to the clock tree, global route estimates at
@@ -192,6 +194,12 @@ pass 16, final     GDS, sign-off   +1.4       0.0        +11.8      0         0 
 pass 16, eco x2    ECO route       +1.4       0.0        +11.8      0         0        16,654
 E3, eco            ECO round 2     +1.4       0.0        +15.0      0         0        16,657
 E3, final          GDS, sign-off   +1.4       0.0        +14.4      0         0        16,657
+pass 17, place     placement       -255.6     -105.6     not run    not run   not run  15,529
+pass 17, cts       clock tree      -83.0      -7.7       -1.6       not run   not run  16,538
+pass 17, grt       global route    -2.5       -0.009     +11.4      0         not run  16,591
+pass 17, route     detailed, 14th  -16.8      -0.077     -0.3       0         60       16,591
+pass 17, eco       ECO round 2     +1.4       0.0        +15.0      0         0        16,657
+pass 17, final     GDS, sign-off   +1.4       0.0        +14.4      0         0        16,657
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records
@@ -209,8 +217,9 @@ Record                    Content
 ``route.rst``             global and detailed routing, dead drivers, GDS,
                           the doubled M4 track grid, the full passes 11
                           to 16, the west output registers, the ECO in
-                          rounds, the cut resistance of the estimates
-                          and the rounds after a second router session
+                          rounds, the cut resistance of the estimates,
+                          the rounds after a second router session and
+                          pass 17, the first to pass sign-off
 ``equivalence.rst``       dead tie buffers on the scan outputs
 ``congestion.rst``        global route overflow, placement density, pin
                           order, padding and synthesis buffer trials, the

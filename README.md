@@ -10,34 +10,27 @@ one committed store a cycle to the L1 store buffer. It is implemented flat
 on ASAP7 at 850 MHz (1.176 ns) as a 4:1 strip between the execution cluster
 (north) and the L1 data cache (south).
 
-![Routed block, pass 16](runs/pass16_final.png)
+![Routed block, pass 17](runs/pass17_final.png)
 
-The picture shows the final database of pass 16 (`runs/README.rst`):
+The picture shows the final database of pass 17 (`runs/README.rst`):
 the macro row along the south edge in four groups, fwd0, fwd1, drain and
 fwd2 from west to east, under the pins of their ports.
 
 ## Status
 
-**The block is not signed off.** The latest full run is pass 16, `make
-signoff` from a clean clone of commit `1e4bef0` with an empty build
-folder, on 12 threads with `--record` (`runs/route.rst` section 21).
-Sign-off ended `SIGNOFF FAIL` with electrical open (11 pins over the
-slew limit at SS), and the block's own checks passed once the scan
-shift models were completed.
-
-Main's ECO stage (commit `aad7cbd`) differs from pass 16's: a second
-design repair follows each round's setup repair, up to three rounds run,
-and a round whose route needed a second router session hands the next
-round to a new session (`runs/route.rst` section 22). Trial E3 ran one
-more round of this stage on pass 16's ECO database; its sign-off ended
-`SIGNOFF FAIL` with 27 checks passed and electrical failing only on its
-pending row, with no slew or capacitance pin over its limit. The row is
-removed, and with it `signoff/pending`, which held no other row; a
-partial sign-off of E3's database (`--only electrical`) passed. The
-block's own checks all passed on E3. E3 is not a clean run, since its
-first ECO round is pass 16's, so the block is signed off only when `make
-signoff` of main from a clean checkout gives `SIGNOFF PASS`; that run
-has not been recorded yet.
+**The block is signed off.** Pass 17, `make signoff` from a clean clone
+of commit `aad7cbd` with an empty build folder, on 12 threads with
+`--record`, ended `SIGNOFF PASS` (27 checks passed), and the block's own
+checks (targets, clock report, scan shift through all 16 chains,
+four-state simulation) passed after their bad cases failed
+(`runs/route.rst` section 23). Its ECO stage takes a second repair
+round, on the extraction of the first round's route, which removed the
+11 slew misses at SS that pass 16 had left. While pass 17's route stage
+ran, its checkout was moved to commit `c0ef07b`, which removes
+`signoff/pending` and changes only documents besides, so that sign-off
+read no stale pending row; no stage was redone. Main differs from
+`aad7cbd` in documents and in comments of `flow/eco.tcl`, whose
+commands are unchanged.
 
 **Release 1.1 is the commit whose log message begins "Release 1.1"**,
 the first to carry this paragraph. Its flow is that of pass 16 (commit
@@ -61,34 +54,30 @@ Closed:
 - The Murphi models of the protocol and of the pipelines (`make model`).
 - The RTL at `LQ_ENTRIES` = 32 and the twelve-run testbench: bench,
   coverage (100% of lines, 98.7% of branches), mutants (29 of 30, 20 of
-  20) and gate-level simulation pass in pass 16, and the contract
+  20) and gate-level simulation pass in pass 17, and the contract
   assertions fire on broken stimulus (`make contract`).
 - Constraints for the `func` and `shift` modes; `signoff run --early`
   passes on the globally placed database in both modes.
-- In pass 16: setup (+1.4 ps at SS, output setup +19.8 ps) and hold
-  (+11.8 ps) in both modes at every corner, the reset paths, global
-  route with no overflow, detailed routing with no marker after the ECO
-  stage, LVS with no short or open, static IR drop (VDD 2.26%, VSS
-  2.50%), the core clock's insertion (271.4 to 330.6 ps, within the 335
-  ps that the closure plan aims for) and skew (59.2 ps), clock slew
-  (46.2 ps at TT against 60 ps) and port skew (sign-off's clocks check),
-  clock-domain crossings, DRC on the windows read, equivalence,
-  structure, size, placement, macros, grid, power, corners, parasitics
-  and the goals.
-- On E3: slew and capacitance at every corner in both modes (worst slew
-  288.0 ps at SS against 320).
+- Sign-off of the block: `SIGNOFF PASS` in pass 17, with setup (+1.4
+  ps at SS, output setup +19.8 ps) and hold (+14.4 ps) in both modes at
+  every corner, slew and capacitance at every corner (worst slew 288.0
+  ps at SS against 320), the reset paths, global route with no
+  overflow, detailed routing with no marker, LVS with no short or open,
+  static IR drop (VDD 2.26%, VSS 2.50%), the core clock's insertion
+  (271.4 to 330.6 ps, within the 335 ps that the closure plan aims for)
+  and skew (59.2 ps), clock slew (46.2 ps at TT against 60 ps) and port
+  skew (sign-off's clocks check), clock-domain crossings, DRC on the
+  windows read, equivalence, structure, size, placement, macros, grid,
+  power, corners, parasitics and the goals.
 - The hand-off views of release 1.1 and their own check.
 
 Open:
 
-- Sign-off of a clean full run with main's ECO stage. On E3 every
-  sign-off check and every own check passed but for the pending row that
-  the slew misses of pass 16 had left (`runs/route.rst` section 22).
 - Size: the first plan counted about 51,000 cells. The trial synthesis at
   `LQ_ENTRIES` = 32, the smallest load queue that the architects accept,
   gives about 86,500 cells synthesized and about 100,000 placed with the
   clock tree and hold buffers, the basis of every size figure since
-  (`doc/lsq.rst` section 5); pass 16 has 88,325 and 99,814. The ceiling
+  (`doc/lsq.rst` section 5); pass 17 has 88,325 and 99,835. The ceiling
   of 102,000 cells stays. No logic was added or left in to reach a size.
 - The RTL looks IDs up by comparing the IDs held in each entry, in place
   of the four-bank ID-to-entry map that the requirements describe.
@@ -97,13 +86,13 @@ Open:
 
 The estimates of every stage count the cut resistance: placement at
 42.7 ohm/um for signal wires and 32 ohm/um for clock wires, global route
-with the layer resistances doubled. In pass 16 global route read -2.5 ps
+with the layer resistances doubled. In passes 16 and 17 global route read -2.5 ps
 and the routed database, with the ECO stage's extraction, -16.8 ps. On
 pass 15's own databases `make estimate-error` read global route slack
 13.9 ps worse and the clock arrival 14.0 ps later than extraction on
-average; it was not run on pass 16.
+average; it was not run on passes 16 and 17.
 
-Not run on pass 16's database: the drc deck outside its 60 of 297
+Not run on pass 17's database: the drc deck outside its 60 of 297
 windows, `make estimate-error`, and `make model` (outside `make
 signoff`; last passed as in the table below).
 
@@ -129,9 +118,13 @@ Weaknesses known and left as they are:
   (`doc/integration.rst`).
 - The ECO stage's router can stop on a pin without access point
   (DRT-1231) on nets that the repair did not change, and a later attempt
-  in a session of its own converges: once in pass 16 (57 minutes for
+  in a session of its own converges: once in pass 17 (84 minutes for
+  the stage with its second round), once in pass 16 (57 minutes for
   the stage), once in pass 15 (52 minutes), twice in pass 14 (78
   minutes).
+- The ECO stage's first session keeps the memory of a failed router
+  attempt (20.3 GB) while the later sessions run, and the machine's use
+  peaked at 41.8 GB of 47 GB in pass 17's ECO stage.
 - A bad case of the block's own checks passes when its check fails for
   any reason. In pass 16 the cut scan chain case failed on the missing
   SLVT gate model, not on its cut chain; run again with the models
@@ -142,7 +135,7 @@ Weaknesses known and left as they are:
 
 ## Targets and measured results
 
-Figures come from pass 16 at commit `1e4bef0` (sign-off report and
+Figures come from pass 17 at commit `aad7cbd` (sign-off report and
 `build/signoff/targets/summary.txt`, with sign-off's own extraction),
 unless the run column names another run; `runs/README.rst` has every
 run. Figures that rest on the macros' typical-only timing view are
@@ -150,32 +143,32 @@ estimates.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | +1.4 ps; TT +124.5 ps, FF +180.1 ps | pass 16 | yes |
-| hold at SS and FF | slack >= 0 | +19.7 ps at SS, +11.8 ps at FF | pass 16 | yes |
-| port budgets | the specification's | output setup +19.8 ps at `flush_payload_o[3]`; port skew 25.9 ps against 58.8 | pass 16 | yes |
-| load lookups per cycle | >= 3 | 3 | pass 16, bench `test=workload` | yes |
-| store addresses per cycle | >= 2 | 2 | pass 16, bench `test=workload` | yes |
-| store data per cycle | >= 2 | 2 | pass 16, bench `test=workload` | yes |
-| drains per cycle | >= 1 | 1 | pass 16, bench `test=workload` | yes |
-| forward latency | <= 6 cycles | 6 | pass 16, bench | yes |
-| cells | about 86,500 synthesized and 100,000 placed by the trial synthesis (51,000 in the first plan), 102,000 ceiling | 88,325 synthesized, 99,814 standard cells placed and routed | pass 16 | over plan, under ceiling |
-| outline | 4:1 (die 3.96 to 4.04), die 25,700 to 26,800 um2, long edges north and south | die 327.24 x 81.81 um (26,772 um2), core 322.92 x 80.73 um, 4.000:1 | pass 16 `check_targets`, goals | yes |
-| starting utilization | 50% | 49.9% at floorplan, 63.9% routed | pass 16 `check_targets` | yes |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | +1.4 ps; TT +124.8 ps, FF +180.1 ps | pass 17 | yes |
+| hold at SS and FF | slack >= 0 | +19.7 ps at SS, +14.4 ps at FF | pass 17 | yes |
+| port budgets | the specification's | output setup +19.8 ps at `flush_payload_o[3]`; port skew 25.9 ps against 58.8 | pass 17 | yes |
+| load lookups per cycle | >= 3 | 3 | pass 17, bench `test=workload` | yes |
+| store addresses per cycle | >= 2 | 2 | pass 17, bench `test=workload` | yes |
+| store data per cycle | >= 2 | 2 | pass 17, bench `test=workload` | yes |
+| drains per cycle | >= 1 | 1 | pass 17, bench `test=workload` | yes |
+| forward latency | <= 6 cycles | 6 | pass 17, bench | yes |
+| cells | about 86,500 synthesized and 100,000 placed by the trial synthesis (51,000 in the first plan), 102,000 ceiling | 88,325 synthesized, 99,835 standard cells placed and routed | pass 17 | over plan, under ceiling |
+| outline | 4:1 (die 3.96 to 4.04), die 25,700 to 26,800 um2, long edges north and south | die 327.24 x 81.81 um (26,772 um2), core 322.92 x 80.73 um, 4.000:1 | pass 17 `check_targets`, goals | yes |
+| starting utilization | 50% | 49.9% at floorplan, 63.9% routed | pass 17 `check_targets` | yes |
 | signal and power layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, straps on M8 and M9, supply pins on M9 | `check-floorplan`, `check-views` (pass 14) | yes |
-| SLVT share | <= 28% of cells | 10.2% | pass 16 `check_targets` | yes |
-| insertion delay, skew | <= 350 ps, <= 80 ps | core_clk 271.4 to 330.6 ps, skew 59.2 ps; apb_clk 208.8 to 212.7 ps, skew 3.9 ps (extracted) | pass 16 `check_clock` | yes |
-| clock slew | sign-off's 60 ps at TT | 46.2 ps | pass 16 | yes |
-| hold buffers | < 10% of cell area | 6,999 buffers, 3.4% | pass 16 `check_targets` | yes |
-| static IR drop | <= 3% per rail at 1.5 mW a macro | VDD 2.26% (15.8 mV), VSS 2.50% (17.5 mV) | pass 16 | yes |
-| slew, capacitance | the kit's limits | no pin over either limit at any corner (worst slew 288.0 ps at SS); pass 16 had 11 slew misses at SS (worst 335.8 ps) | E3 | yes, on E3 |
-| DRC, LVS | clean | no deck markers on 60 windows; no short or open; no router marker | pass 16 | yes |
-| global route overflow | 0 before detailed routing | 0 | pass 16 | yes |
-| clock-domain crossings | every crossing through a synchronizer | every crossing passes | pass 16 | yes |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | pass 16 | yes |
-| coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | pass 16 | yes |
-| equivalence, structure, gate simulation | pass | pass on the final netlist | pass 16 | yes |
-| scan shift through every chain | every chain flushes | all 16 chains flush (15 chains of 753 or 754 flops and one of 52), and a cut chain fails | pass 16 netlist, `scan_shift` run again with the SLVT gate models (it failed in the full run on the missing model) | yes |
-| four-state simulation | no control output unknown after reset | 8,000 checks, 0 unknown, and the bad case fails | pass 16 `fourstate` | yes |
+| SLVT share | <= 28% of cells | 10.2% | pass 17 `check_targets` | yes |
+| insertion delay, skew | <= 350 ps, <= 80 ps | core_clk 271.4 to 330.6 ps, skew 59.2 ps; apb_clk 208.8 to 212.7 ps, skew 3.9 ps (extracted) | pass 17 `check_clock` | yes |
+| clock slew | sign-off's 60 ps at TT | 46.2 ps | pass 17 | yes |
+| hold buffers | < 10% of cell area | 7,011 buffers, 3.4% | pass 17 `check_targets` | yes |
+| static IR drop | <= 3% per rail at 1.5 mW a macro | VDD 2.26% (15.8 mV), VSS 2.50% (17.5 mV) | pass 17 | yes |
+| slew, capacitance | the kit's limits | no pin over either limit at any corner in either mode (worst slew 288.0 ps at SS) | pass 17 | yes |
+| DRC, LVS | clean | no deck markers on 60 windows; no short or open; no router marker | pass 17 | yes |
+| global route overflow | 0 before detailed routing | 0 | pass 17 | yes |
+| clock-domain crossings | every crossing through a synchronizer | every crossing passes | pass 17 | yes |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | pass 17 | yes |
+| coverage | 90% of lines and branches | 100% of lines, 98.7% of branches | pass 17 | yes |
+| equivalence, structure, gate simulation | pass | pass on the final netlist | pass 17 | yes |
+| scan shift through every chain | every chain flushes | all 16 chains flush (15 chains of 753 or 754 flops and one of 52), and a cut chain fails | pass 17 `scan_shift` | yes |
+| four-state simulation | no control output unknown after reset | 8,000 checks, 0 unknown, and the bad case fails | pass 17 `fourstate` | yes |
 | Murphi models | pass, each under 5 minutes | both pass, longest 94 s | `make model` | yes |
 
 ## Tools
