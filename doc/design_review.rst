@@ -108,10 +108,10 @@ full layout pass onwards. In pass 12 sign-off's clocks check, which holds
 the clock slew, failed at TT: 17 load address registers behind one gate
 copy, an ICGx4 that drives 23 registers with no buffer, saw 62.7 ps
 against 60 ps. The clock tree stage now sizes each gate copy on the slew
-at its slowest register clock pin, and in pass 16, the run of release
-1.1, the clocks check passed with 46.2 ps at most. The clock report of
-pass 16 gave 59.2 ps of core clock skew. Every other case is covered
-before layout, and the testbench runs named above passed in pass 16's
+at its slowest register clock pin, and in pass 17, the run of release
+1.2, the clocks check passed with 46.2 ps at most. The clock report of
+pass 17 gave 59.2 ps of core clock skew. Every other case is covered
+before layout, and the testbench runs named above passed in pass 17's
 sign-off run.
 
 3 Review of the ID lookup change

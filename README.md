@@ -32,20 +32,23 @@ read no stale pending row; no stage was redone. Main differs from
 `aad7cbd` in documents and in comments of `flow/eco.tcl`, whose
 commands are unchanged.
 
-**Release 1.1 is the commit whose log message begins "Release 1.1"**,
-the first to carry this paragraph. Its flow is that of pass 16 (commit
-`1e4bef0`), with the scan shift models completed and the pending row of
-electrical. Its views are built from a checkout with `make signoff` followed
-by `make views check-views interface-slack` (about 20 minutes on 4
-threads): the GDS that sign-off judged, the netlist with and without
-supply pins, the SDC of both modes, the SPEF, the LEF abstract and the
-Liberty models at SS, TT and FF (`doc/integration.rst` section 3). On
-pass 16's build `make check-views` passed, after its three bad cases
-failed. The pin order is `runs/pass16_pins.csv`, the clock report
-`runs/pass16_clock_report.txt`, and the slack of each interface
-`runs/pass16_interface_slack_SS.txt` and `_FF.txt`. With the slew misses
-open, `signoff run --release` would fail; it was not run. Release 1.0,
-commit `0c35e0d` (pass 14, `runs/route.rst` section 18), is replaced.
+**Release 1.2 is the commit whose log message begins "Release 1.2"**,
+the first to carry this paragraph. Its flow is that of pass 17 (commit
+`aad7cbd`; later commits change only comments in `flow/eco.tcl`, which
+makes `make` redo the ECO stage with the same commands). Its views are
+built from a checkout with `make signoff` followed by `make views
+check-views interface-slack` (about 25 minutes on 12 threads): the GDS
+that sign-off judged, the netlist with and without supply pins, the SDC
+of both modes, the SPEF, the LEF abstract and the Liberty models at SS,
+TT and FF, each written in a session of its own corner
+(`doc/integration.rst` section 3). On pass 17's build `make
+check-views` passed (51 items), after its three bad cases failed. The
+pin order is `runs/pass17_pins.csv`, the clock report
+`runs/pass17_clock_report.txt`, and the slack of each interface
+`runs/pass17_interface_slack_SS.txt` and `_FF.txt`. `signoff run
+--release` on pass 17's database (checkout at `c0ef07b`) ended `SIGNOFF
+PASS` with 28 checks passed. Release 1.1 (pass 16, not signed off) is
+replaced.
 
 Closed:
 
@@ -69,7 +72,7 @@ Closed:
   skew (sign-off's clocks check), clock-domain crossings, DRC on the
   windows read, equivalence, structure, size, placement, macros, grid,
   power, corners, parasitics and the goals.
-- The hand-off views of release 1.1 and their own check.
+- The hand-off views of release 1.2 and their own check.
 
 Open:
 
