@@ -82,8 +82,9 @@ run to placement on 4 threads (R5 on 8) and R4 and R5 on through the
 clock tree on 8, with release 1.2's power grid; G1 is release 1.2's RTL
 with the new power grid, on 4 threads to global route (``route.rst``
 section 24). Pass 18 is ``make signoff`` of commit ``05feda4``, the
-first layout of the repaired RTL and the new grid, stopped in its route
-stage (``route.rst`` section 25).
+first layout of the repaired RTL and the new grid (``route.rst`` section
+25); its route stage was stopped once and run again from its global route
+database.
 Slack is at the slow corner (SS) for
 setup and at the fast corner (FF) for hold, with the parasitics of the
 stage: placement estimates up to the clock tree, global route estimates at
@@ -218,6 +219,7 @@ G1, grt            global route    -10.4      not kept   +8.0       0         no
 pass 18, place     placement       -553.7     -197.0     not run    not run   not run  15,822
 pass 18, cts       clock tree      -131.6     -34.7      +10.5      not run   not run  16,821
 pass 18, grt       global route    -48.0      -3.8       +4.0       0         not run  16,910
+pass 18, route     detailed, 14th  -96.2      -11.1      +3.2       0         1,313    16,910
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records

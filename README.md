@@ -21,13 +21,12 @@ fwd2 from west to east, under the pins of their ports.
 
 **Main is not signed off.** Its RTL is frozen again with three repairs at
 the ports of release 1.2 (block specification, section 12), and its
-power grid is new (section 7). Neither has been through a full layout
-yet.
-Pass 18, `make signoff` of commit `05feda4` on 12 threads, is the first;
-it reached global route with -48.0 ps of setup at SS, +4.0 ps of hold at
-FF and no overflow, and was stopped in its route stage when this work
-stopped (`runs/route.rst` section 25). Every figure of main below names
-the run that made it.
+power grid is new (section 7). Pass 18, `make signoff` of commit
+`05feda4` on 12 threads, is their first layout. It reached global route
+with -48.0 ps of setup at SS, +4.0 ps of hold at FF and no overflow, and
+its route stage ended with 1,313 router markers and -96.2 ps of setup on
+the extracted wires (`runs/route.rst` section 25). Every figure of main
+below names the run that made it.
 
 **Release 1.2** (commit `fe8df6c`, the commit whose log message begins
 "Release 1.2") is the last signed-off layout, pass 17, with `SIGNOFF
