@@ -220,6 +220,7 @@ pass 18, place     placement       -553.7     -197.0     not run    not run   no
 pass 18, cts       clock tree      -131.6     -34.7      +10.5      not run   not run  16,821
 pass 18, grt       global route    -48.0      -3.8       +4.0       0         not run  16,910
 pass 18, route     detailed, 14th  -96.2      -11.1      +3.2       0         1,313    16,910
+pass 18, eco       ECO, stopped    not timed  not timed  not timed  0         2,608    not kept
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records

@@ -25,8 +25,10 @@ power grid is new (section 7). Pass 18, `make signoff` of commit
 `05feda4` on 12 threads, is their first layout. It reached global route
 with -48.0 ps of setup at SS, +4.0 ps of hold at FF and no overflow, and
 its route stage ended with 1,313 router markers and -96.2 ps of setup on
-the extracted wires (`runs/route.rst` section 25). Every figure of main
-below names the run that made it.
+the extracted wires. Its ECO stage was stopped in the route of its first
+round, with 2,608 markers after 11 iterations, when this work stopped
+(`runs/route.rst` section 25). Every figure of main below names the run
+that made it.
 
 **Release 1.2** (commit `fe8df6c`, the commit whose log message begins
 "Release 1.2") is the last signed-off layout, pass 17, with `SIGNOFF
@@ -67,20 +69,27 @@ Closed on main:
 
 Open on main:
 
-- Layout and sign-off: detailed routing, the ECO stage, the final stage
-  and `make signoff` of pass 18, then the views. Until then nothing on
-  main is signed off.
-- Timing. Pass 18 stood at -131.6 ps after the clock tree and -48.0 ps
-  at global route, where pass 17 stood at -83.0 ps and -2.5 ps. The
-  repaired RTL's kept-entry count lies on the load bind paths (trial R5,
-  `runs/route.rst` section 24, at depth 44 to 46), and commit `8f3c203`,
-  which takes the count out of the take chain, brought those paths back
-  among the others in pass 18; the worst now lie on paths that the
-  repair does not touch, in a placement that moved with the netlist.
+- Layout and sign-off: the ECO stage, the final stage and `make
+  signoff` of pass 18, then the views. Until then nothing on main is
+  signed off. The route stage's database is kept in the build cache, and
+  the ECO stage starts again from it.
+- Timing. Pass 18 stood at -131.6 ps after the clock tree, -48.0 ps at
+  global route and -96.2 ps (TNS -11.1 ns, 427 slew misses at SS) on the
+  route stage's extracted wires, where pass 17 stood at -83.0 ps, -2.5 ps
+  and -16.8 ps. The worst routed paths all end in the load queue's bind
+  logic: at an entry's bind clock gate from the load IDs through the hit
+  and age compares, and at an entry's `performed_q` bit from the entries'
+  valid bits through the kept-entry count.
+- Routing. The route stage ended with 1,313 markers, against pass 17's
+  60, and took 3.4 hours. 491 of them lie between a signal and a supply
+  net, mostly on M3 beside the rail via stacks, which the new grid puts
+  under an M9 pair every 6.21 um (release 1.2: one strap a net every
+  21.6 um). The markers crowd the load queue entries in the middle of
+  the strap.
 - IR drop of the new grid: 0.73% on both rails at the clock tree stage,
   estimated with `analyze_power_grid` on sign-off's resistances and
   calibrated on release 1.2, about 0.8% once routed. Sign-off's `ir`
-  check needs a routed database and has not measured it.
+  check reads the final database and has not measured it.
 - Size: the first plan counted about 51,000 cells. The trial synthesis at
   `LQ_ENTRIES` = 32, the smallest load queue that the architects accept,
   gives about 86,500 cells synthesized and about 100,000 placed with the
@@ -94,8 +103,9 @@ Open on main:
   Nothing changes at the ports, but the departure awaits the owner's
   acceptance (`doc/lsq.rst` section 2.8, `doc/design_review.rst` section 3).
 
-Not run on main: `make signoff` to its end, `make views`, `make
-estimate-error`.
+Not run on main: the ECO stage to its end, the final stage, the
+sign-off run and the block's own checks on a layout, `make views`,
+`make check-views`, `make interface-slack`, `make estimate-error`.
 
 Weaknesses known and left as they are:
 
@@ -126,9 +136,10 @@ Weaknesses known and left as they are:
 - The ECO stage's router can stop on a pin without access point
   (DRT-1231) on nets that the repair did not change, and a later attempt
   in a session of its own converges (once in each of passes 15 to 17,
-  twice in pass 14). Its first session keeps the memory of the failed
-  attempt (20.3 GB), and the machine's use peaked at 41.8 GB of 47 GB in
-  pass 17.
+  twice in pass 14). It stopped twice in pass 18 too, whose third attempt
+  was stopped before it ended. Its first session keeps the memory of the
+  failed attempt (20.3 GB), and the machine's use peaked at 41.8 GB of
+  47 GB in pass 17 and stood at 40 GB in pass 18.
 - A bad case of the block's own checks passes when its check fails for
   any reason.
 - CI's floorplan and scan check runs on the globally placed database, so
@@ -146,7 +157,7 @@ typical-only timing view are estimates.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | +1.4 ps; TT +124.8 ps, FF +180.1 ps. Main: -48.0 ps at global route on its estimates (pass 17 -2.5 ps there) | pass 17; pass 18 at global route | release 1.2 yes; main not judged |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | +1.4 ps; TT +124.8 ps, FF +180.1 ps. Main: -48.0 ps at global route on its estimates, -96.2 ps on the route stage's extraction (pass 17 -2.5 ps and -16.8 ps) | pass 17; pass 18 at global route and route | release 1.2 yes; main not judged |
 | hold at SS and FF | slack >= 0 | +19.7 ps at SS, +14.4 ps at FF | pass 17 | yes |
 | port budgets | the specification's | output setup +19.8 ps at `flush_payload_o[3]`; port skew 25.9 ps against 58.8 | pass 17 | yes |
 | load lookups per cycle | >= 3 | 3 | bench `test=workload`, pass 17 and main | yes |
@@ -164,7 +175,7 @@ typical-only timing view are estimates.
 | hold buffers | < 10% of cell area | 7,011 buffers, 3.4% | pass 17 `check_targets` | yes |
 | static IR drop | <= 3% per rail at the cells, of which 1% is the block's share, at 1.5 mW a macro | release 1.2: VDD 2.26% (15.8 mV), VSS 2.50% (17.5 mV), leaving the chip 0.74% and 0.50%. Main's grid: 0.73% on both rails at the clock tree stage, an estimate with `analyze_power_grid` | pass 17; trial G1 | release 1.2 no (share left to the level above 0.74% and 0.50%); main not yet measured by sign-off |
 | slew, capacitance | the kit's limits | no pin over either limit at any corner in either mode (worst slew 288.0 ps at SS) | pass 17 | yes |
-| DRC, LVS | clean | no deck markers on 60 windows; no short or open; no router marker | pass 17 | yes |
+| DRC, LVS | clean | no deck markers on 60 windows; no short or open; no router marker. Main: 1,313 router markers after the route stage | pass 17; pass 18 route | release 1.2 yes; main not judged |
 | global route overflow | 0 before detailed routing | 0 | pass 17 | yes |
 | clock-domain crossings | every crossing through a synchronizer | every crossing passes | pass 17 | yes |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `make mutants` on main | yes |
