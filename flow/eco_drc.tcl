@@ -52,9 +52,84 @@ if {[llength $names]} {
 }
 puts "eco_drc: $left markers left"
 
+# ----------------------------------------------------------------------------
+# Rail stacks at the remaining shorts
+# ----------------------------------------------------------------------------
+# A short that the router leaves between a signal and a rail stack lies on
+# the stack's M3 pad, where three cut columns close about eight M3 tracks
+# beside a pin. That one stack, from V2 to V8, is taken out: the rail and
+# the M8 and M9 straps stay, and the rail is fed by its stacks under the
+# next straps of its net, 6.21 um away on either side. Sign-off's ir check
+# measures the drop with the stacks that are left.
+set dbu [$block getDbUnitsPerMicron]
+set row [expr {round($row_height * $dbu)}]
+set handle [open $route_drc]
+set route_text [read $handle]
+close $handle
+
+set removed 0
+set open_markers 0
+foreach entry [lrange [split [string map {"violation type:" \x01} $route_text] \x01] 1 end] {
+    set lines [split [string trim $entry] \n]
+    set type [string trim [lindex $lines 0]]
+    set box_pattern {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)}
+    if {![regexp {srcs:(.*)} [lindex $lines 1] -> sources] || ![regexp $box_pattern [lindex $lines 2] -> x0 y0 x1 y1 layer]} {
+        error "eco_drc: marker not understood in $route_drc: [string trim $entry]"
+    }
+    set supplies {}
+    set signals {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco_drc: marker net $name not in the database" }
+        if {[$net getSigType] in {POWER GROUND}} { lappend supplies $net } else { lappend signals $net }
+    }
+    if {$type ne "Short" || [llength $supplies] != 1 || [llength $signals] != 1 || $layer ni {M3 M4}} {
+        incr open_markers
+        continue
+    }
+    set supply [lindex $supplies 0]
+    set x [expr {round(($x0 + $x1) / 2.0 * $dbu)}]
+    set rail [expr {round(($y0 + $y1) / 2.0 * $dbu / $row) * $row}]
+
+    # The M9 strap of the supply over the marker
+    set span {}
+    foreach swire [$supply getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box xMin] <= $x && $x <= [$box xMax]} {
+                set span [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    if {$span eq ""} {
+        incr open_markers
+        continue
+    }
+    lassign $span strap_x0 strap_x1
+
+    # The stack's cuts and pads lie on the rail's centre line inside the
+    # strap's width, and are at most 0.08 um tall
+    set stack {}
+    foreach swire [$supply getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getWireShapeType] eq "FOLLOWPIN"} continue
+            set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {abs($centre_y - $rail) > 10 || [$box yMax] - [$box yMin] > 100} continue
+            if {[$box xMin] < $strap_x0 - 100 || [$box xMax] > $strap_x1 + 100} continue
+            lappend stack $box
+        }
+    }
+    if {[llength $stack] == 0} { error "eco_drc: no rail stack at the short of [$supply getName] and [[lindex $signals 0] getName]" }
+    foreach box $stack { odb::dbSBox_destroy $box }
+    incr removed
+    puts [format "eco_drc: rail stack of %s at x %.3f, y %.3f um taken out, %d shapes, short with %s" \
+        [$supply getName] [expr {($strap_x0 + $strap_x1) / 2.0 / $dbu}] [expr {$rail / double($dbu)}] \
+        [llength $stack] [[lindex $signals 0] getName]]
+}
+puts "eco_drc: $removed rail stacks taken out, $open_markers markers left open"
+
 # Markers that remain go to sign-off's routing, DRC and LVS checks
-if {$left != 0} {
-    puts "WARNING eco_drc: detailed route left $left violations, see $route_drc"
+if {$open_markers != 0} {
+    puts "WARNING eco_drc: $open_markers violations left, see $route_drc"
 }
 
 write_stage eco_drc
