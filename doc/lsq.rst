@@ -458,7 +458,11 @@ pitch is a thirteenth of the 80.73 um between macro groups, which puts a
 pair near the middle of every hold buffer channel between facing macros,
 whose rails are only 4.2 um long. Every rail reaches the M9 straps of its
 net by a via stack of three cuts a layer (one on V5, as the kit's rule
-allows), and those stacks pass through M8.
+allows), and those stacks pass through M8. The marker stage of the flow
+takes out a stack where the router leaves a short between a signal and
+its M3 pad, and that rail is then fed by its stacks under the next straps
+of its net. The final database of pass 20 holds 14,375 rail stacks, and
+lacks three (route record, section 27).
 
 The M8 straps are 0.4 um wide, each centred on a rail of its own net, so
 that the stacks of the other net's rails, one row away, pass beside them.

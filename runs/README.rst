@@ -90,7 +90,13 @@ routability-driven and P3 timing-driven alone, each through the place
 stage and a global route of its placed database (``route.rst`` section
 26). Pass 19 is ``make signoff`` on 12 threads of commit ``69dfd1a``
 through the ECO stage and of commit ``cedd978`` from the marker stage
-on, whose placement is P2's (``route.rst`` section 26).
+on, whose placement is P2's (``route.rst`` section 26). M1 to M4 are
+trials of the marker stage on pass 19's ECO database, on 7 threads, that
+moved cells off the rail stacks before the reroute, and pass 20 is
+``make signoff`` on 12 threads of commit ``9993580`` from the marker
+stage on, in pass 19's build folder, whose marker stage takes out the
+rail stacks of the shorts that its reroute leaves (``route.rst`` section
+27). Pass 20 is release 1.3's layout.
 Slack is at the slow corner (SS) for
 setup and at the fast corner (FF) for hold, with the parasitics of the
 stage: placement estimates up to the clock tree, global route estimates at
@@ -236,6 +242,12 @@ pass 19, route     detailed, 14th  +38.2      0.0        +3.7       0         42
 pass 19, eco       ECO round 1     +38.2      0.0        +12.9      0         4        15,610
 pass 19, eco_drc   marker reroute  not timed  not timed  not timed  0         3        15,610
 pass 19, final     GDS, sign-off   +38.2      0.0        +12.9      0         3        15,610
+M1, eco_drc        4th iteration   not timed  not timed  not timed  0         685      15,610
+M2, eco_drc        16th iteration  not timed  not timed  not timed  0         22       15,610
+M3, eco_drc        3rd iteration   not timed  not timed  not timed  0         292      15,610
+M4, eco_drc        0th iteration   not timed  not timed  not timed  0         1,938    15,610
+pass 20, eco_drc   rail stacks     not timed  not timed  not timed  0         0        15,610
+pass 20, final     GDS, sign-off   +38.2      0.0        +12.9      0         0        15,610
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records
@@ -257,8 +269,9 @@ Record                    Content
                           the rounds after a second router session and
                           pass 17, the first to pass sign-off, the
                           repaired RTL and new grid before layout, pass
-                          18, and pass 19 with the timing-driven global
-                          placement and the marker stage
+                          18, pass 19 with the timing-driven global
+                          placement and the marker stage, and pass 20,
+                          whose marker stage takes out three rail stacks
 ``equivalence.rst``       dead tie buffers on the scan outputs
 ``congestion.rst``        global route overflow, placement density, pin
                           order, padding and synthesis buffer trials, the

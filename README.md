@@ -10,41 +10,41 @@ one committed store a cycle to the L1 store buffer. It is implemented flat
 on ASAP7 at 850 MHz (1.176 ns) as a 4:1 strip between the execution cluster
 (north) and the L1 data cache (south).
 
-![Routed block, pass 19](runs/pass19_final.png)
+![Routed block, pass 20](runs/pass19_final.png)
 
-The picture shows the final database of pass 19, main's layout
-(`runs/README.rst`):
-the macro row along the south edge in four groups, fwd0, fwd1, drain and
-fwd2 from west to east, under the pins of their ports.
+The picture shows the final database of pass 20, release 1.3's layout
+(`runs/README.rst`); its picture is the same file, byte for byte, as
+that of pass 19, whose layout it shares but for three rail via stacks.
+The macro row lies along the south edge in four groups, fwd0, fwd1,
+drain and fwd2 from west to east, under the pins of their ports.
 
 ## Status
 
-**Main is not signed off.** Its RTL is frozen again with three repairs at
-the ports of release 1.2 (block specification, section 12), and its
-power grid is new (section 7). Pass 19 is its layout: `make signoff` on
-12 threads, run at commit `69dfd1a` through the ECO stage and at commit
-`cedd978` from the marker stage `eco_drc` on (the earlier stages are
-the same at both). Its global placement is the first in this project
-to run the placer's timing-driven and routability-driven modes, which
-`-skip_io` had turned off in every earlier pass. Setup is met with
-+38.2 ps on the extracted routed wires, and the route stage took 81
-minutes. Three shorts between signal wires and rail via stacks on M3
-remain after the ECO and marker stages (`runs/route.rst` section 26).
-Sign-off ends `SIGNOFF FAIL` with 26 checks passed and three failed:
-`routing` and `lvs` on those shorts, and `record`, since
-`runs/signoff.csv` held release 1.2's figures. That file now holds pass
-19's, written by `signoff run --only` of the checks that give them with
-`--record`. Every figure of main below names the run that made it.
+**Release 1.3 is signed off.** It is the commit whose log message
+begins "Release 1.3". Its layout, pass 20, gives `SIGNOFF PASS` with
+29 checks passed and five not applicable, and the block's own checks
+pass (`flow/signoff.sh`, summary in `runs/pass20_signoff_summary.txt`).
+It rebuilds from its commit with
+`make signoff THREADS=12`, then `make views check-views interface-slack`
+for its views (about five hours on 12 threads from a clean checkout).
+
+Release 1.3 repairs three faults at the ports of release 1.2, gives the
+block a new power grid and freezes the repaired RTL again (block
+specification, section 12). Pass 20 is pass 19's layout, `make signoff`
+on 12 threads of commit `69dfd1a` through the ECO stage, with the marker
+stage `eco_drc` of commit `9993580` and the stages after it. That stage
+reroutes the nets of the ECO stage's four markers, as in pass 19, and
+then takes out the three rail via stacks, of 14,378, against which
+shorts were left (`runs/route.rst` section 27). Every figure below names
+the run that made it.
 
 **Release 1.2** (commit `fe8df6c`, the commit whose log message begins
-"Release 1.2") is the last signed-off layout, pass 17, with `SIGNOFF
-PASS` under the limits of its time. It stays buildable from its commit:
+"Release 1.2") is pass 17, with `SIGNOFF PASS` under the limits of its
+time. It stays buildable from its commit:
 `git checkout fe8df6c && make signoff THREADS=12`, then `make views
 check-views interface-slack` for its views (several hours on 12
-threads). It is not fit for use as it stands. Tests written
-from the interface specification show three faults at its ports, and the
-locked limits now give the block 1% of the IR-drop limit, which its grid
-misses:
+threads). It is not fit for use as it stands, and release 1.3 replaces
+it:
 
 - an APB access completes at an APB edge while `apb_rst_ni` is low,
 - an INJECT write cut off by the APB reset still arms its error,
@@ -54,13 +54,13 @@ misses:
   share, and it has supply stripes on M5 over the macros, where the
   requirements keep M1 to M7 for signals.
 
-Closed on main:
+Closed in release 1.3:
 
 - The three port faults, repaired at their cause in `lsq_csr`,
   `lsq_bind`, `lsq_lq`, `lsq_sq` and `lsq.sv` (`runs/port_repairs.rst`).
-  The bench cases that show them fail on release 1.2 and pass on main:
-  the twelve runs pass, and coverage, mutants, the contract assertions
-  and the four-state simulation pass.
+  The bench cases that show them fail on release 1.2 and pass on
+  release 1.3. The twelve runs pass, and coverage, mutants, the contract
+  assertions and the four-state simulation pass.
 - The rules of the kept entries, stated in the interface specification,
   sections 4.3 and 4.8, and the APB reset in section 7. The interface
   specification also settles the points that a reader could not (credits,
@@ -72,47 +72,48 @@ Closed on main:
   macros' M4 bars to M8, with no power on M1 to M7 but the followpin
   rails and via stacks. The floorplan check now holds every supply
   strap, the macros included, and fails on release 1.2's grid. Sign-off's
-  `ir` check measures 0.70% on both rails of pass 19 (VDD 4.88 mV, VSS
+  `ir` check measures 0.70% on both rails of pass 20 (VDD 4.87 mV, VSS
   4.90 mV), inside the block's share of 1%.
-- Timing of pass 19 in sign-off's run, with its own extraction: setup
+- Timing of pass 20 in sign-off's run, with its own extraction: setup
   +38.2 ps at SS, +188.3 ps at TT and +245.3 ps at FF, hold +22.3 ps at
   SS and +12.9 ps at FF in both modes, and no pin over its slew or
   capacitance limit (the `slack`, `corners` and `electrical` checks).
-  The views of pass 19 pass `make check-views`, and every interface
+  The views of pass 20 pass `make check-views`, and every interface
   meets its budgets (`make interface-slack`).
+- Routing, DRC and LVS. The route stage of pass 19 ended with 42
+  markers, the ECO stage with 4 and the marker stage's reroute with 3,
+  all shorts between a signal on M3 and the M3 pad of a rail via stack.
+  The marker stage then takes out each of those three stacks, and
+  sign-off's `routing`, `drc` and `lvs` checks pass on pass 20. The
+  rails there are fed by their stacks under the neighbouring straps, and
+  the worst drop of a cell beside them is 0.59 mV, against 4.90 mV for
+  the block.
 
-Open on main:
+Open:
 
-- Routing. Three shorts between a signal and a rail via stack on M3 are
-  left on the final database of pass 19, two of them at x = 238 um and
-  y = 41 to 44 um, in the busiest part of its congestion map
-  (`runs/pass19_congestion.png`). The route stage ended with 42 markers
-  (pass 18: 1,313, pass 17: 60), the ECO stage with 4 and the marker
-  stage with 3. Sign-off's `routing` check fails on the three and `lvs`
-  on two shorts that they make (`signoff/pending`). No cell has been
-  moved off the stacks yet.
 - Size: the first plan counted about 51,000 cells. The trial synthesis at
   `LQ_ENTRIES` = 32, the smallest load queue that the architects accept,
   gives about 86,500 cells synthesized and about 100,000 placed with the
-  clock tree and hold buffers (`doc/lsq.rst` section 5). Main synthesizes
-  to 88,933 (release 1.2: 88,325), and pass 19 holds 103,464 standard
-  cells routed (103,178 at global route, pass 18: 102,214), over the
+  clock tree and hold buffers (`doc/lsq.rst` section 5). Release 1.3
+  synthesizes to 88,933 (release 1.2: 88,325), and pass 20 holds
+  103,464 standard cells routed (103,178 at global route, pass 18:
+  102,214), over the
   ceiling of 102,000, which stays. Its cell area at global route is
   1,323 um2 less than pass 18's, and most of the added cells are hold
   buffers of the clock tree stage (8,723, pass 18: 6,347). Sign-off's
   size check counts the synthesized cells (91,317 as it counts them in
-  pass 19) and passes.
+  pass 20) and passes.
 - The RTL looks IDs up by comparing the IDs held in each entry, in place
   of the four-bank ID-to-entry map that the requirements describe.
   Nothing changes at the ports, but the departure awaits the owner's
   acceptance (`doc/lsq.rst` section 2.8, `doc/design_review.rst` section 3).
 
-Not run on main: `make estimate-error`.
+Not run on release 1.3: `make estimate-error`.
 
 Weaknesses known and left as they are:
 
 - The kept-entry rules cost time on the bind paths, which are the worst
-  paths at global route in pass 19 (-11.8 ps, from the load IDs to the
+  paths at global route in pass 19 and pass 20 (-11.8 ps, from the load IDs to the
   load queue's valid bits). A store that is the oldest unbound one is
   accepted after two refusals, where release 1.2 needed one, because its
   ID is taken from a register.
@@ -145,8 +146,13 @@ Weaknesses known and left as they are:
   keeps the memory of the failed attempt (20.3 GB), and the machine's
   use peaked at 41.8 GB of 47 GB in pass 17 and at 38 GB in pass 19.
 - The ECO stage's rounds stop once the extraction shows no timing miss,
-  even with router markers left, and the marker stage reroutes only the
-  nets that they name.
+  even with router markers left. The marker stage reroutes only the nets
+  that they name, and then takes out the rail via stack of each short
+  against one that is left, three in pass 20. Placement keeps no pin away
+  from the stacks' M3 pads, so another layout can lose other stacks in
+  the same way; sign-off's `ir` check measures the grid that is left.
+- The core clock's latest pin is 2.3 ps inside the insertion limit of
+  350 ps, and its skew 8.8 ps inside 80 ps (pass 20).
 - A bad case of the block's own checks passes when its check fails for
   any reason.
 - CI's floorplan and scan check runs on the globally placed database, so
@@ -155,7 +161,7 @@ Weaknesses known and left as they are:
 
 ## Targets and measured results
 
-Figures come from pass 19, main's layout (sign-off report of
+Figures come from pass 20, release 1.3's layout (sign-off report of
 `make signoff` and `build/signoff/targets/summary.txt`, with sign-off's
 own extraction), unless the run column names another run;
 `runs/README.rst` has every run. Release 1.2's figures are in the
@@ -164,33 +170,33 @@ timing view are estimates.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | +38.2 ps; TT +188.3 ps, FF +245.3 ps | pass 19 | yes |
-| hold at SS and FF | slack >= 0 | +22.3 ps at SS, +12.9 ps at FF, in both modes | pass 19 | yes |
-| port budgets | the specification's | worst input setup +51.8 ps (`fwd0_ready_i`), worst output setup +105.9 ps (`cred_load_o[3]`), all hold slacks positive; port skew 35.0 ps against 58.8 | pass 19, `make interface-slack` and sign-off | yes |
-| load lookups per cycle | >= 3 | 3 | bench `test=workload`, main | yes |
-| store addresses per cycle | >= 2 | 2 | bench `test=workload`, main | yes |
-| store data per cycle | >= 2 | 2 | bench `test=workload`, main | yes |
-| drains per cycle | >= 1 | 1 | bench `test=workload`, main | yes |
-| forward latency | <= 6 cycles | 6 | bench, main | yes |
-| cells | about 86,500 synthesized and 100,000 placed by the trial synthesis (51,000 in the first plan), 102,000 ceiling | 91,317 synthesized as sign-off counts them (the flow's synthesis: 88,933), 103,464 standard cells placed and routed (taps and macros left out) | pass 19 | over plan; synthesized under the ceiling, placed over it |
-| outline | 4:1 (die 3.96 to 4.04), die 25,700 to 26,800 um2, long edges north and south | die 327.24 x 81.81 um (26,772 um2), core 322.92 x 80.73 um, 4.000:1 | pass 19 `check_targets` | yes |
-| starting utilization | 50% | 51.1% at floorplan, 59.9% routed | pass 19 `check_targets` | yes |
-| signal and power layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, straps on M8 and M9, supply pins on M9, no power on M1 to M7 but the followpin rails and via stacks | pass 19 `check-views`; `check-floorplan` in CI | yes |
-| SLVT share | <= 28% of cells | 10.4% | pass 19 `check_targets` | yes |
-| insertion delay, skew | <= 350 ps, <= 80 ps | core_clk 276.5 to 347.7 ps, skew 71.2 ps; apb_clk up to 60.5 ps, skew 3.1 ps (extracted) | pass 19 `check_clock` | yes |
-| clock slew | sign-off's 60 ps at TT | 46.1 ps | pass 19 | yes |
-| hold buffers | < 10% of cell area | 9,501 buffers, 5.0% | pass 19 `check_targets` | yes |
-| static IR drop | <= 3% per rail at the cells, of which 1% is the block's share, at 1.5 mW a macro | VDD 0.70% (4.88 mV), VSS 0.70% (4.90 mV), leaving the chip 2.30% | pass 19 | yes |
-| slew, capacitance | the kit's limits | no pin over either limit at any corner in either mode (worst slew 285.1 ps at SS) | pass 19 | yes |
-| DRC, LVS | clean | no deck markers on 60 windows; 3 shorts on M3 between signals and rail via stacks (sign-off's `routing`), 2 of them in LVS | pass 19 | no |
-| global route overflow | 0 before detailed routing | 0 | pass 19 | yes |
-| clock-domain crossings | every crossing through a synchronizer | every crossing passes | pass 19 | yes |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | pass 19 | yes |
-| coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | `make mutants` on main | yes |
-| equivalence, structure, gate simulation | pass | pass on the final netlist | pass 19 | yes |
-| scan shift through every chain | every chain flushes | all 16 chains flush (15 chains of 755 or 756 flops and one of 53), and a cut chain fails | pass 19 `scan_shift` | yes |
-| four-state simulation | no control output unknown after reset, and APB outputs low in the APB reset | 8,148 checks (148 in the APB reset), 0 unknown, and the bad case fails | pass 19 `fourstate`; `make fourstate` on main | yes |
-| Murphi models | pass, each under 5 minutes | both pass, longest 139 s | `make model` on main | yes |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.176 ns, slack >= 0 | +38.2 ps; TT +188.3 ps, FF +245.3 ps | pass 20 | yes |
+| hold at SS and FF | slack >= 0 | +22.3 ps at SS, +12.9 ps at FF, in both modes | pass 20 | yes |
+| port budgets | the specification's | worst input setup +51.8 ps (`fwd0_ready_i`), worst output setup +105.9 ps (`cred_load_o[3]`), all hold slacks positive; port skew 35.0 ps against 58.8 | pass 20, `make interface-slack` and sign-off | yes |
+| load lookups per cycle | >= 3 | 3 | bench `test=workload`, release 1.3 | yes |
+| store addresses per cycle | >= 2 | 2 | bench `test=workload`, release 1.3 | yes |
+| store data per cycle | >= 2 | 2 | bench `test=workload`, release 1.3 | yes |
+| drains per cycle | >= 1 | 1 | bench `test=workload`, release 1.3 | yes |
+| forward latency | <= 6 cycles | 6 | bench, release 1.3 | yes |
+| cells | about 86,500 synthesized and 100,000 placed by the trial synthesis (51,000 in the first plan), 102,000 ceiling | 91,317 synthesized as sign-off counts them (the flow's synthesis: 88,933), 103,464 standard cells placed and routed (taps and macros left out) | pass 20 | over plan; synthesized under the ceiling, placed over it |
+| outline | 4:1 (die 3.96 to 4.04), die 25,700 to 26,800 um2, long edges north and south | die 327.24 x 81.81 um (26,772 um2), core 322.92 x 80.73 um, 4.000:1 | pass 20 `check_targets` | yes |
+| starting utilization | 50% | 51.1% at floorplan, 59.9% routed | pass 20 `check_targets` | yes |
+| signal and power layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, straps on M8 and M9, supply pins on M9, no power on M1 to M7 but the followpin rails and via stacks | pass 20 `check-views`; `check-floorplan` in CI | yes |
+| SLVT share | <= 28% of cells | 10.4% | pass 20 `check_targets` | yes |
+| insertion delay, skew | <= 350 ps, <= 80 ps | core_clk 276.5 to 347.7 ps, skew 71.2 ps; apb_clk up to 60.5 ps, skew 3.1 ps (extracted) | pass 20 `check_clock` | yes |
+| clock slew | sign-off's 60 ps at TT | 46.1 ps | pass 20 | yes |
+| hold buffers | < 10% of cell area | 9,501 buffers, 5.0% | pass 20 `check_targets` | yes |
+| static IR drop | <= 3% per rail at the cells, of which 1% is the block's share, at 1.5 mW a macro | VDD 0.70% (4.87 mV), VSS 0.70% (4.90 mV), leaving the chip 2.30% | pass 20 | yes |
+| slew, capacitance | the kit's limits | no pin over either limit at any corner in either mode (worst slew 285.1 ps at SS) | pass 20 | yes |
+| DRC, LVS | clean | no deck markers on 60 windows, no router violation, no short and no open (sign-off's `drc`, `routing` and `lvs`) | pass 20 | yes |
+| global route overflow | 0 before detailed routing | 0 | pass 20 | yes |
+| clock-domain crossings | every crossing through a synchronizer | every crossing passes | pass 20 | yes |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | pass 20 | yes |
+| coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | `make mutants` on release 1.3 | yes |
+| equivalence, structure, gate simulation | pass | pass on the final netlist | pass 20 | yes |
+| scan shift through every chain | every chain flushes | all 16 chains flush (15 chains of 755 or 756 flops and one of 53), and a cut chain fails | pass 20 `scan_shift` | yes |
+| four-state simulation | no control output unknown after reset, and APB outputs low in the APB reset | 8,148 checks (148 in the APB reset), 0 unknown, and the bad case fails | pass 20 `fourstate`; `make fourstate` on release 1.3 | yes |
+| Murphi models | pass, each under 5 minutes | both pass, longest 139 s | `make model` on release 1.3 | yes |
 
 ## Tools
 
@@ -216,7 +222,7 @@ The project needs the tools below, as installed on the build machine.
 | `make contract` | repeats runs of the last bench built with a broken stimulus (`+bad`), each of which must stop on its contract assertion |
 | `make model` | both Murphi models, with `model/run.sh --switches` for the counterexamples |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages, each saved under `build/flow/`; `gpl` is global placement with the write taps and scan stitching, `place` adds the port buffers, repair and legalization |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make views`, `make signoff` | the later stages, the hand-off views and the full sign-off run; the ECO stage runs up to three repair rounds, each routed and extracted before the next, and stops after the first whose extraction shows no miss (`ECO_ROUNDS=N` sets another count) |
+| `make cts`, `make grt`, `make route`, `make eco`, `make eco-drc`, `make final`, `make gds`, `make views`, `make signoff` | the later stages, the hand-off views and the full sign-off run; the ECO stage runs up to three repair rounds, each routed and extracted before the next, and stops after the first whose extraction shows no miss (`ECO_ROUNDS=N` sets another count); the marker stage `eco-drc` reroutes the nets of the ECO stage's markers and takes out the rail via stack of each short left against one |
 | `make check-views` | the abstract and the SS and FF timing models held to the final database, after their bad cases |
 | `make layer-rc` | the extracted resistance and capacitance per layer of the routed database, in `build/flow/reports/layer_rc.txt`, from which `flow/setup.tcl` takes its wire figures |
 | `make estimate-error` | the mean difference between the flow's estimates and the ECO stage's extraction of the routed database, for the slack of the 400 worst endpoints on global route estimates and the clock arrival at every register and macro clock pin on placement estimates, in `build/flow/reports/estimate_error.txt` |
