@@ -20,13 +20,13 @@ drain and fwd2 from west to east, under the pins of their ports.
 
 ## Status
 
-**Release 1.3 is signed off.** It is the commit whose log message
-begins "Release 1.3". Its layout, pass 20, gives `SIGNOFF PASS` with
+**Release 1.3 is signed off.** It is commit `62dbe02`, the commit whose
+log message begins "Release 1.3". Its layout, pass 20, gives `SIGNOFF PASS` with
 29 checks passed and five not applicable, and the block's own checks
 pass (`flow/signoff.sh`, summary in `runs/pass20_signoff_summary.txt`).
 It rebuilds from its commit with
-`make signoff THREADS=12`, then `make views check-views interface-slack`
-for its views (about five hours on 12 threads from a clean checkout).
+`git checkout 62dbe02 && make signoff THREADS=12`, then `make views
+check-views interface-slack` for its views (about five hours on 12 threads from a clean checkout).
 
 Release 1.3 repairs three faults at the ports of release 1.2, gives the
 block a new power grid and freezes the repaired RTL again (block
