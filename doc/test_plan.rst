@@ -67,7 +67,8 @@ Output                              Check
 ``drn_valid_o`` and payload         exact cycle from the pick rule (4.7), every payload bit,
                                     and held while not ready
 counters and ``ERRLOG``             exact values read over APB with the core idle, bounds
-                                    read in traffic, the log of errors at one edge
+                                    read in traffic, the log of errors at one edge, and
+                                    every ``ERRLOG`` bit zero until an error is logged
 ``INJECT``                          the bits last written, zero after an APB reset
 ==================================  =========================================================
 
@@ -221,13 +222,14 @@ Run                        Stimulus                                         Case
                            at one edge, every counter in traffic, and
                            every counter after traffic and after the
                            errors at one edge
-``test=reset_core``        core reset between edges in mid-traffic, APB     R7, core reset alone
-                           accesses during it, a transfer on every
-                           address port and an APB read in the first
-                           cycle after it, then 46 core resets in
-                           traffic with a counter read or an ``INJECT``
-                           write starting 25 ns after to 30 ns before the
-                           reset, in steps of 2.5 ns
+``test=reset_core``        a double-bit error logged, then a core reset     R7, core reset alone
+                           between edges in mid-traffic, APB accesses
+                           during it, a transfer on every address port
+                           and an APB read in the first cycle after it,
+                           ``ERRLOG`` zero after it, then 46 core resets
+                           in traffic with a counter read or an
+                           ``INJECT`` write starting 25 ns after to 30 ns
+                           before the reset, in steps of 2.5 ns
 ``test=reset_apb``         with the core idle, APB reset in the access      APB reset alone
                            phase of four kinds of access and in the
                            response cycle of eight ``INJECT`` writes, then
@@ -250,11 +252,13 @@ cycle outside the core reset.
 =================================  ==============  ================================================
 Case                               Run             Place
 =================================  ==============  ================================================
-core reset alone in mid-traffic    ``reset_core``  after 500 cycles of random traffic,
-                                                   ``core_rst_ni`` falls 0.37 of a period after
-                                                   an edge, every address port presents random
-                                                   operations while it is low, and APB reads of
-                                                   LOADS, ``ERRLOG``, ``INJECT`` and an unused
+core reset alone in mid-traffic    ``reset_core``  after 500 cycles of random traffic, a forwarded
+                                                   double-bit error that ``ERRLOG`` must show as
+                                                   valid and double, and 200 more cycles of
+                                                   traffic, ``core_rst_ni`` falls 0.37 of a period
+                                                   after an edge, every address port presents
+                                                   random operations while it is low, and APB reads
+                                                   of LOADS, ``ERRLOG``, ``INJECT`` and an unused
                                                    address must end with an error
 transfer in the first cycle after  ``reset_core``  loads on ``ld0`` to ``ld2`` and stores on
 the core reset                                     ``sta0`` and ``sta1``, presented with the IDs
@@ -524,7 +528,6 @@ squashed before it reached the flush register       flushed load is presented as
 a load that finds no entry and is also blocked      ``replay_store`` is not judged
 by an older store
 drain data of a double-bit error                    data as read, with data bits 0 and 1 inverted
-``ERRLOG`` after a core reset                       not judged until the next error
 the first APB access after a core reset ends        either an error with data zero or a value no
                                                     larger than the model's count
 an operation discarded at a flush transfer edge     counted in ``LOADS`` or ``STORES``, since it was

@@ -60,7 +60,6 @@ module lsq_ref
 
   // Register view
   output logic [255:0]   exp_counters,
-  output logic           exp_errlog_known,
   output logic [31:0]    exp_errlog,
   output logic [1:0]     exp_inject,
 
@@ -177,7 +176,6 @@ module lsq_ref
 
   // Counters and error log
   logic [31:0] cnt [8];
-  bit          errlog_known;
   bit          errlog_valid;
   bit          errlog_double;
   logic [7:0]  errlog_id;
@@ -260,9 +258,6 @@ module lsq_ref
     pick_cyc.delete();
     for (int i = 0; i < 8; i++)
       cnt[i] = 0;
-    // The error log lives in the core domain, so its value after a core
-    // reset is not stated and is left unchecked
-    errlog_known = 0;
     errlog_valid = 0;
     errlog_double = 0;
     errlog_id = 0;
@@ -328,7 +323,6 @@ module lsq_ref
   endfunction
 
   function automatic void log_error(input int kind, input logic [7:0] id);
-    errlog_known = 1;
     errlog_valid = 1;
     errlog_double = (kind == 2);
     errlog_id = id;
@@ -877,7 +871,6 @@ module lsq_ref
     exp_drn_valid <= !hold && pick_cyc.size() > 0 && pick_cyc[0] + 3 <= cyc + 1;
     exp_drn_payload <= {st_addr[h], st_mask[h], read_word(h)};
     exp_counters <= counters;
-    exp_errlog_known <= errlog_known;
     exp_errlog <= {errlog_valid, errlog_double, 22'b0, errlog_id};
     exp_inject <= inject_reg;
     model_idle <= !hold && sq_used == 0 && pick_cyc.size() == 0 && bind_pending.size() == 0 && !fl_valid

@@ -9,7 +9,7 @@ module lsq_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAXOP = 12000;
+  localparam int MAXOP = 16000;
   localparam int MISMATCH_LIMIT = 60;
 
   // Offsets of the registers
@@ -149,7 +149,6 @@ module lsq_tb;
   logic         exp_drn_valid;
   logic [115:0] exp_drn_payload;
   logic [255:0] exp_counters;
-  logic         exp_errlog_known;
   logic [31:0]  exp_errlog;
   logic [1:0]   exp_inject;
   logic         model_idle;
@@ -205,7 +204,6 @@ module lsq_tb;
     .exp_drn_valid     (exp_drn_valid),
     .exp_drn_payload   (exp_drn_payload),
     .exp_counters      (exp_counters),
-    .exp_errlog_known  (exp_errlog_known),
     .exp_errlog        (exp_errlog),
     .exp_inject        (exp_inject),
     .model_idle        (model_idle),
@@ -1493,24 +1491,26 @@ module lsq_tb;
     apb_read(REG_ERRLOG, rdata, err);
     if (err) begin
       mismatch("apb_pslverr_o read ERRLOG", 0, 1);
-    end else if (exp_errlog_known) begin
-      if (rdata[31:30] != exp_errlog[31:30] || rdata[7:0] != exp_errlog[7:0] || rdata[29:15] != 0)
-        mismatch("ERRLOG valid, double and store ID", exp_errlog, rdata);
-      else if (rdata[31]) begin
-        // The syndrome depends on the code's columns, so only its consistency is checked
-        if (rdata[14:8] == 0)
-          mismatch("ERRLOG syndrome", 1, 0);
-        else if (!rdata[30] && syndrome_single_known && rdata[14:8] != syndrome_single)
-          mismatch("ERRLOG syndrome of a single-bit error", syndrome_single, rdata[14:8]);
-        else if (rdata[30] && syndrome_double_known && rdata[14:8] != syndrome_double)
-          mismatch("ERRLOG syndrome of a double-bit error", syndrome_double, rdata[14:8]);
-        if (!rdata[30]) begin
-          syndrome_single = rdata[14:8];
-          syndrome_single_known = 1;
-        end else begin
-          syndrome_double = rdata[14:8];
-          syndrome_double_known = 1;
-        end
+    end else if (!exp_errlog[31]) begin
+      // Nothing logged since the core reset, so every bit reads zero
+      if (rdata != 0)
+        mismatch("ERRLOG with no error logged", 0, rdata);
+    end else if (rdata[31:30] != exp_errlog[31:30] || rdata[7:0] != exp_errlog[7:0] || rdata[29:15] != 0) begin
+      mismatch("ERRLOG valid, double and store ID", exp_errlog, rdata);
+    end else begin
+      // The syndrome depends on the code's columns, so only its consistency is checked
+      if (rdata[14:8] == 0)
+        mismatch("ERRLOG syndrome", 1, 0);
+      else if (!rdata[30] && syndrome_single_known && rdata[14:8] != syndrome_single)
+        mismatch("ERRLOG syndrome of a single-bit error", syndrome_single, rdata[14:8]);
+      else if (rdata[30] && syndrome_double_known && rdata[14:8] != syndrome_double)
+        mismatch("ERRLOG syndrome of a double-bit error", syndrome_double, rdata[14:8]);
+      if (!rdata[30]) begin
+        syndrome_single = rdata[14:8];
+        syndrome_single_known = 1;
+      end else begin
+        syndrome_double = rdata[14:8];
+        syndrome_double_known = 1;
       end
     end
   endtask
@@ -3791,6 +3791,15 @@ module lsq_tb;
     k_flush_ready_pct = 80;
     k_addr_span = 10;
     step(500);
+
+    // A double-bit error stands in the log as the reset falls
+    quiesce(3000);
+    error_case(2'b10, 1, "double-bit error before the core reset");
+    read_errlog(rdata);
+    if (rdata[31:30] != 2'b11)
+      scenario_fail("no double-bit error in the log before the core reset");
+    k_gen = 1;
+    step(200);
 
     // Reset falls between edges while operations are presented
     @(posedge core_clk);
