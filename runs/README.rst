@@ -96,7 +96,10 @@ moved cells off the rail stacks before the reroute, and pass 20 is
 ``make signoff`` on 12 threads of commit ``9993580`` from the marker
 stage on, in pass 19's build folder, whose marker stage takes out the
 rail stacks of the shorts that its reroute leaves (``route.rst`` section
-27). Pass 20 is release 1.3's layout.
+27). Pass 20 is release 1.3's layout. Pass 21 is ``make gds final`` on
+12 threads of commit ``57d20b3`` from an empty build folder, then ``make
+signoff`` of commit ``cd657bc``, whose bench is the only change
+(``route.rst`` section 28).
 Slack is at the slow corner (SS) for
 setup and at the fast corner (FF) for hold, with the parasitics of the
 stage: placement estimates up to the clock tree, global route estimates at
@@ -248,6 +251,9 @@ M3, eco_drc        3rd iteration   not timed  not timed  not timed  0         29
 M4, eco_drc        0th iteration   not timed  not timed  not timed  0         1,938    15,610
 pass 20, eco_drc   rail stacks     not timed  not timed  not timed  0         0        15,610
 pass 20, final     GDS, sign-off   +38.2      0.0        +12.9      0         0        15,610
+pass 21, route     detailed, 14th  +38.2      0.0        +3.7       0         42       15,587
+pass 21, eco       ECO round 1     +38.2      0.0        +12.9      0         4        15,610
+pass 21, final     GDS, sign-off   +38.2      0.0        +12.9      0         0        15,610
 =================  ==============  =========  =========  =========  ========  =======  ==========
 
 2 Records
@@ -270,8 +276,9 @@ Record                    Content
                           pass 17, the first to pass sign-off, the
                           repaired RTL and new grid before layout, pass
                           18, pass 19 with the timing-driven global
-                          placement and the marker stage, and pass 20,
-                          whose marker stage takes out three rail stacks
+                          placement and the marker stage, pass 20,
+                          whose marker stage takes out three rail
+                          stacks, and pass 21, its rebuild
 ``equivalence.rst``       dead tie buffers on the scan outputs
 ``congestion.rst``        global route overflow, placement density, pin
                           order, padding and synthesis buffer trials, the

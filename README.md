@@ -38,6 +38,26 @@ then takes out the three rail via stacks, of 14,378, against which
 shorts were left (`runs/route.rst` section 27). Every figure below names
 the run that made it.
 
+**Since release 1.3** only the testbench and its test plan have
+changed (commit `cd657bc`), and the RTL, constraints and flow are those
+of release 1.3. The bench now requires every bit of ERRLOG to read zero
+after a core reset until an error is logged (interface specification,
+section 7), and `test=reset_core` logs a forwarded double-bit error
+before its reset in mid-traffic. A lost reset of the error log's
+double-bit flag in `lsq_events` fails `test=reset_core` with this bench,
+and passed all twelve runs of release 1.3's bench. At commit `cd657bc`
+the twelve runs, coverage (100% of lines, 99.2% of branches), mutants
+(29 of 30, 20 of 20, the same survivor) and the contract assertions pass
+(`make mutants` and `make contract`). Pass 21 rebuilt release 1.3's layout from an empty
+build folder on 12 threads (`make gds final` of commit `57d20b3`), and
+`make signoff` of commit `cd657bc` on it gives `SIGNOFF PASS lsq: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
+the block's own checks passing and every figure equal to pass 20's. Its
+gate simulation passes all twelve runs of this bench on the synthesized
+and the final netlist, from three random starts and from all ones
+(`runs/route.rst` section 28). The views were not
+rebuilt in pass 21.
+
 **Release 1.2** (commit `fe8df6c`, the commit whose log message begins
 "Release 1.2") is pass 17, with `SIGNOFF PASS` under the limits of its
 time. It stays buildable from its commit:
